@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, and again later from a second reading of the plan. Each finding below was worked through as a concrete failing case. The fix is part of the Autunite-IOMMU specification, and the last column names the testbench run, protocol model or flow run that covers it. The runs are listed in the Autunite-IOMMU verification plan.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two misses to one new page in consecutive cycles open two contexts, because the second request compares its page before the first one's context holds its key. Two ways then hold one tag.
+     - serious
+     - P0 also compares the page with the request in P1, and P1 the endpoint with the request in P2. A match takes the outcome of the request ahead.
+     - bench run ``streams`` (one read per page and level), pipeline model
+   * - R2
+     - A hit was decided before the access-key check, so a key change turned a mapped page into an error with no context.
+     - serious
+     - The access key is a requester ID with a mask. It is a per-request check in P2 and never changes the hit, merge or allocate decision.
+     - bench run ``keys``
+   * - R3
+     - A request that stalls in P1 with no free context or pending entry blocks the fill that would free one, and the macro outputs are lost.
+     - serious
+     - Nothing waits in P1. The request is cancelled with the one in P0, and both are issued again from the intake queue.
+     - bench run ``overload``, pipeline model (deadlock)
+   * - R4
+     - A descriptor write in P0 and a lookup in P1 use the single-port descriptor macro in one cycle.
+     - serious
+     - Every access uses each macro in the stage where lookups use it. The walk cache belongs to the walk engine.
+     - bench run ``tables``
+   * - R5
+     - Answers to waiting requests had no slot at the response port while hits arrive every cycle.
+     - serious
+     - Each answer takes its own P0 slot, and the arbitration lets no source starve.
+     - bench run ``answers``
+   * - R6
+     - The invalidation was reported done while an old translation was still in the pipeline, or could still be filled from an old walk-cache entry.
+     - serious
+     - INV_BUSY stays set until the responses in flight have completed their handshake. Walks of the endpoint do not use the walk cache while it is set. A page invalidation marks the whole 2 MiB region stale.
+     - bench run ``invalidate``, message model
+   * - R7
+     - A descriptor rewrite left open contexts and walk-cache entries that used the old TCE base.
+     - serious
+     - A descriptor write is an invalidation by endpoint of its own endpoint.
+     - bench run ``tables``
+   * - R8
+     - A port accepted transfers after its reset was asserted, and a dropped configuration access was answered OKAY.
+     - serious
+     - Ready registers are cleared by the raw reset, the logic behind them one cycle later. The handshake registers are cleared by either reset. An access in flight when the core resets is answered SLVERR.
+     - bench run ``resets``
+   * - R9
+     - The kit's SRAM models cannot clear a bit, and one macro has no model.
+     - serious
+     - The project has a plain-write model of each macro, which drives X on read data after a cycle without a read.
+     - four-state check, bench runs ``invalidate`` and ``tables``
+   * - R10
+     - With one source point per bump, the static drop had almost no margin against 3%.
+     - moderate
+     - Every M7 strap under a 16 um pad is a source point, and the M7 strap pitch is aligned with the 50 um bump grid.
+     - sign-off ir check (not yet run)
+   * - R11
+     - A single response register with a registered ready halves the response rate.
+     - moderate
+     - The output buffer has eight entries, reserved in P0.
+     - bench runs ``workload`` (hits_per_kcycle) and ``backpressure``
+   * - R12
+     - The growth after synthesis was underestimated.
+     - minor
+     - About 19% growth is planned, and MISS_CONTEXTS is set from the first placed count.
+     - first placement run in the runs table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A bypass request and a translated request share ``addr[55:12]`` and so one lookup key, and one takes the other's result.
+     - serious
+     - Only a keyed request (valid routing, ``addr[63:56]`` zero) hits, merges, allocates or follows. Others are answered from P2 alone.
+     - bench run ``faults``
+   * - S2
+     - INV_BUSY cleared while a stale context's answer was still waiting in the output buffer.
+     - serious
+     - After the last stale context is freed, INV_BUSY stays set until every response then in P1 to P4 or in the output buffer has completed its handshake.
+     - bench run ``invalidate``
+   * - S3
+     - A lookup that read the old descriptor in the cycle of a descriptor write opens a context after the stale marking, and fills the cache from the old table after INV_BUSY clears.
+     - serious
+     - The descriptor is written first, and the contexts are marked stale two cycles later, after every lookup that read the old descriptor has passed P2.
+     - bench run ``tables``
+   * - S4
+     - A request from an unrouted bus matches a request of a valid bus whose endpoint field is equal, and one takes the other's result.
+     - serious
+     - A request with an invalid routing entry is not keyed, and is answered UNROUTED from P2.
+     - bench run ``faults``
+   * - S5
+     - A two-entry output buffer cannot hold the responses of a pipeline that cannot wait when ``rsp_ready`` falls.
+     - serious
+     - Eight output entries, reserved in P0 for each lookup and answer, and returned at the handshake or when a request parks in the pending buffer.
+     - bench run ``backpressure``
+   * - S6
+     - A request that fails its access key and waits for a walk is answered with a translation, because the pending entry keeps no result of its checks.
+     - serious
+     - The pending entry keeps a fault code, written from the request's own P2 checks, and its single answer returns it.
+     - bench run ``keys``

@@ -1,0 +1,106 @@
+Autunite-IOMMU specification
+============================
+
+Autunite-IOMMU is the I/O address translation unit of one PCIe Gen5 x16 stack of a server processor's host bridge. It turns 64-bit DMA addresses into 52-bit real addresses at one translation per cycle, at a 1.0 GHz core clock, on ASAP7 with the M1 to M7 stack. The processor carries eight copies. The ports and registers are in the Autunite-IOMMU interface. This page describes how the block works inside, how it is clocked and reset, and how it is laid out.
+
+The block is one flat level, ``iommu``. Its size parameter is ``MISS_CONTEXTS``, the number of miss contexts, which may be set from 16 to 32.
+
+Data flow
+---------
+
+A request enters the intake queue and is issued into the lookup pipeline. The bus number of the requester ID reads the routing table, which gives the endpoint, and the endpoint reads the descriptor table one cycle later. The set index ``page[7:0]`` reads the four ways of the translation cache at the same time as the routing table. A hit is checked and leaves through the output buffer. A miss joins an open miss context for the same endpoint and page, or opens a new one, and the request waits in the pending buffer. The walk engine serves the open contexts. It looks up the walk cache for the leaf table of the page's 2 MiB region, reads the TCEs over the AXI4 read manager port, and returns the leaf TCE. The context then fills the translation cache and answers each waiting request.
+
+The lookup key is the endpoint (8 bits) and the page ``addr[55:12]`` (44 bits). Only a keyed request uses the key: one whose routing entry is valid and whose ``addr[63:56]`` is zero. A request that is not keyed never hits, merges, allocates or follows another request. The check stage alone answers it, from the bypass window or with a fault.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Intake
+     - Eight-entry queue, written on the request handshake. An entry is kept until P1 accepts its request, so a cancelled request can be issued again.
+   * - P0 issue
+     - One slot per cycle, granted to a lookup, a cache fill, an answer, a table access or an invalidation step. The routing table and the four ways are addressed. The page is compared against every miss context and against the request in P1. An output buffer entry is reserved for a lookup or an answer.
+   * - P1 lookup
+     - The routing entry and the four ways arrive. The endpoint addresses the descriptor table. Tags are compared. The endpoint is compared against every miss context and against the request in P2, and combined with the page results. Hit, merge or allocate is decided and takes effect at the end of P1.
+   * - P2 check
+     - The descriptor arrives. The access key, length, bypass and range rules are evaluated. A new context receives its walk fields, or is released when a rule that its key shares applies.
+   * - P3 translate
+     - The real address and status are formed, for a hit, a released request or an answer.
+   * - P4 respond
+     - Output buffer of eight entries, whose head drives the response port.
+
+A hit transferred at the request port on cycle 0 is issued on cycle 1, looked up on cycle 2, checked on cycle 3 and translated on cycle 4. It enters the output buffer at the end of cycle 4, and its response handshake can complete on cycle 5.
+
+Slot arbitration
+   The post-reset sweep owns every slot until it ends. After that, a lookup and the other sources alternate whenever both are waiting: a lookup that was refused a slot in one cycle wins the next. Among the other sources (fill, answer, table access, invalidation step) the grant rotates, so none starves. With no other source waiting, a lookup is issued every cycle. A lookup or an answer is issued only when an output buffer entry is free. Entries are counted from the reservation in P0 until the response handshake, or until the end of P2 for a request that waits for a walk, so eight entries cover the loop and hits run at full rate.
+
+Cancel and replay
+   Nothing waits in P1, because the macro outputs are valid only in the cycle after the read. A lookup in P1 that must merge or allocate, and finds no free context (to allocate) or no free pending entry, is cancelled together with the lookup in P0. Both are issued again from the intake queue, in their original order. Fills, answers, table accesses and invalidation steps are never cancelled, and the alternation above lets them retire contexts while lookups replay.
+
+Forward compare
+   A lookup in P0 is compared against the contexts' keys as they stand in that cycle, so it cannot see the context that the request in P1 opens at the end of the cycle. It therefore also compares its page with the request in P1, and in P1 its endpoint with the request in P2. A keyed request that matches the keyed request one stage ahead, and does not hit, takes that request's context: it merges into the context that the request ahead opened or joined. The page-match results registered in P0 are cleared for a context that is opened or released at the end of the same cycle, so a reused context never matches on its old key.
+
+Release in P2
+   Rules 2 and 5 to 7 of the outcome list (invalid descriptor, bypass window, out-of-range page) depend only on the key. A request that finds one of them in P2 leaves from P2 with that result, whatever it decided in P1. If it opened a context, the context is freed. If it joined one, its pending entry is removed. A request that follows the request ahead in consecutive cycles read the same descriptor, so both leave in this way. Rule 1 (invalid routing) never reaches P2 as a keyed request.
+
+Per-request faults
+   Rules 3 and 4 (access key, length) are evaluated in P2 for every request and never change the P1 decision. A hit that fails one leaves with its fault. A request that waits for a walk has the fault written into its pending entry at the end of P2, and its single answer carries the fault in place of the translation.
+
+Answers
+   When a walk ends, its result is held in the context. A stale context fills nothing. A context that is not stale fills the translation cache in one P0 slot, in the way chosen at that time. Each pending entry of the context is answered in a P0 slot of its own, which frees the entry. The answer passes P1 to P3 without using a macro, and P3 forms the address from the context's result and the entry's offset, with the entry's fault, the walk's status or the permission check.
+
+Miss contexts
+-------------
+
+There are ``MISS_CONTEXTS`` contexts (24 by default). A context holds its key (endpoint and page), the walk fields from the descriptor (``TCE_BASE``, depth), its state, a stale mark and the walk's result (real page number, read and write permission, status).
+
+.. list-table:: Context states
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - Free
+     - Can be opened by a lookup in P1.
+   * - Open
+     - Opened at the end of P1. Takes merges. Receives its walk fields at the end of P2, or is freed there.
+   * - Walking
+     - Its walk is in the walk engine. Takes merges unless stale.
+   * - Done
+     - The result is held. Takes merges unless stale. Fill (unless stale) and answers are issued.
+   * - Closing
+     - Fill written and every pending entry answered. Stays two more cycles, taking merges, so a lookup that read the set before the fill still finds it. A merge in this state sends the context back to Done.
+
+The contexts are clock gated: each context's registers load only through its own gate, whose enable is the P1 allocation or a state change of that context.
+
+Pending buffer
+--------------
+
+The pending buffer has 64 entries. An entry holds the tag, the page offset ``addr[11:0]``, the length, the direction, the context number and a fault code. It is written at the end of P1 by a merge or allocation, its fault code at the end of P2, and it is freed by its answer slot or by a release in P2. The entry's registers are clock gated like the contexts'.
+
+Translation cache and replacement
+---------------------------------
+
+Each of the four ways is a 256x128 macro indexed by ``page[7:0]``. A way's word holds the endpoint, ``page[43:8]``, the real page number (40 bits) and the read and write permissions. The valid bits (4 x 256) and the tree pseudo-LRU state (3 bits per set) are flip-flops in ``iommu_replace``. The valid bits are the only record of validity: a hit needs the valid bit, read in P1 with the set index of P0, and a matching word. An invalidation step clears valid bits at the end of P1 and a fill sets one at the end of its P0 slot, so a lookup that follows either in the next slot sees it. A fill chooses the lowest invalid way of the set, or else the pseudo-LRU victim. Hits and fills update the pseudo-LRU state. The macro words are cleared after reset as well, so that no unknown read data reaches the comparators.
+
+Walk engine
+-----------
+
+The walk engine takes each context's walk at the end of P2 and returns its result one context at a time. It serves the contexts in turn. For a depth of 2 or more, it first looks up the walk cache, two ways of 128 sets indexed by ``page[15:9]``. An entry holds valid, the endpoint, ``page[43:16]`` and the leaf table as a 27-bit offset in 4 KiB units from ``TCE_BASE``. A walk-cache hit leaves one read, of the leaf TCE. A miss reads the levels from the root, and the leaf table's offset is then written to the walk cache, if it fits in 27 bits and no invalidation blocks the endpoint. A depth of 1 reads the leaf at once. Each read carries the context number as ``ARID``, so every context can have one read outstanding.
+
+Invalidation
+------------
+
+An invalidation by endpoint first marks every context of the endpoint stale. It then takes 256 P0 slots, one per set, each of which reads the four ways and clears, at the end of P1, the valid bits of the ways that hold the endpoint, and it clears the walk cache. An invalidation by page marks every context of the page's 2 MiB region stale, takes one P0 slot that clears the page's way, and clears the walk-cache set of the region. The walk cache is cleared a whole set at a time (both ways), which is more than needed but correct.
+
+From the marking until the invalidation ends, walks of the endpoint neither read nor fill the walk cache. A stale context accepts no merge and fills nothing, but it still answers the requests it holds.
+
+``STATUS.INV_BUSY`` stays 1 until all of these hold, and then for as long as it takes the last of them to drain: the sweep and the walk-cache clear have ended, every context that was stale has been freed, and every response that was in P1 to P4 or in the output buffer at that moment has completed its handshake. This covers an answer of a stale context that is still waiting in the output buffer when the context is freed.
+
+A descriptor write is an invalidation by endpoint of its endpoint. The write is done first, in its own P0 slot. The contexts are marked stale only after every lookup that read the old descriptor has passed P2, that is two cycles after the write's slot, and the sweep follows. A context opened from the old descriptor is then marked and fills nothing.
+
+Post-reset sweep
+   After ``core_rst_n`` rises, the block writes zeros to all 256 entries of the routing table, the descriptor table and the four ways, one entry of each per cycle, and the walk engine clears its 128 sets. ``req_ready`` rises and ``STATUS.READY`` is set when both have ended.
