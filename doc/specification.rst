@@ -104,3 +104,31 @@ A descriptor write is an invalidation by endpoint of its endpoint. The write is 
 
 Post-reset sweep
    After ``core_rst_n`` rises, the block writes zeros to all 256 entries of the routing table, the descriptor table and the four ways, one entry of each per cycle, and the walk engine clears its 128 sets. ``req_ready`` rises and ``STATUS.READY`` is set when both have ended.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 1.0 ns
+     - Request and response ports, lookup pipeline, contexts, pending buffer, walk engine, AXI4 read manager, core-domain registers and the core half of the configuration handshake
+   * - ``cfg_clk``
+     - 2.0 ns
+     - AXI4-Lite port, identification registers and the cfg half of the configuration handshake
+   * - ``scan_clk``
+     - 10.0 ns
+     - Both domains in scan shift
+
+``cfg_clk`` is ``core_clk`` divided by two outside the block, with rising edges aligned, so the two are one synchronous clock system. Every path between them is timed as an ordinary path: a launch on ``cfg_clk`` is captured at the next ``core_clk`` edge, 1.0 ns later, and a launch on ``core_clk`` at the next ``cfg_clk`` edge, 1.0 or 2.0 ns later. There are no synchronizers and no multicycle paths between the domains. A transfer between them is a toggle handshake whose request, acknowledge and data registers are all timed.
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0 and each domain runs on its own clock. In ``shift``, both are 1, and two clock multiplexers (``iommu_clock_mux``) drive both domains from ``scan_clk``. Each domain has its own scan chains, so no chain crosses from one domain's clock tree to the other's. Clock gates are ICG cells behind ``iommu_clock_gate``, whose test enable is ``scan_en``.
+
+Resets
+------
+
+Both resets are synchronous and active low. Each domain registers its own reset once: the raw input clears the ready and valid registers of the domain's ports at the first edge where it is low, and the registered copy clears the logic behind them one edge later. A port therefore never completes a handshake at an edge where its logic is held in reset. The registers of the configuration handshake are cleared on both sides by either raw reset, which each domain samples directly as a timed synchronous input.

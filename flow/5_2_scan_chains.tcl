@@ -1,0 +1,208 @@
+# Scan chains
+
+source [file dirname [info script]]/common.tcl
+load_stage 5_1_global_place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Collect the flops behind one clock port
+# The walk follows the clock multiplexer, the clock gates (CLK to GCLK) and
+# any buffer or inverter, and stops at flop and macro clock pins.
+proc clock_domain_flops {port} {
+  set block [ord::get_db_block]
+  set flops {}
+  set seen {}
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[string match SDFH* [$master getName]]} {
+        if {$pin ne "CLK"} {
+          error "flow: $port reaches [$inst getName]/$pin as data"
+        }
+        lappend flops $inst
+        continue
+      }
+      if {[string match ICG* [$master getName]] && $pin ne "CLK"} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# Sort flops into chains by location
+# The domain is cut into vertical stripes of equal flop count, one chain a
+# stripe, and each stripe is walked north to south in 2.16 um bands that
+# alternate direction.
+proc order_chains {flops chain_count} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set band [expr {round(2.16 * $dbu)}]
+  set located {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend located [list $inst $x $y]
+  }
+  set located [lsort -integer -index 1 $located]
+  set chains {}
+  set total [llength $located]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set keyed {}
+    foreach entry [lrange $located $first $last] {
+      lassign $entry inst x y
+      set row [expr {-($y / $band)}]
+      set along [expr {$row % 2 == 0 ? $x : -$x}]
+      lappend keyed [list $inst $row $along]
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    lappend chains [lmap entry $keyed {lindex $entry 0}]
+  }
+  return $chains
+}
+
+# Split the 16 chains between the domains
+set core_flops [clock_domain_flops core_clk]
+set cfg_flops [clock_domain_flops cfg_clk]
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr flop_count
+  }
+}
+if {[llength $core_flops] + [llength $cfg_flops] != $flop_count} {
+  error "flow: $flop_count scan flops, but [llength $core_flops] behind core_clk and [llength $cfg_flops] behind cfg_clk"
+}
+set chain_total 16
+set cfg_chain_count [expr {max(1, round(double($chain_total) * [llength $cfg_flops] / $flop_count))}]
+set core_chain_count [expr {$chain_total - $cfg_chain_count}]
+puts "flow: [llength $core_flops] core_clk flops in $core_chain_count chains,\
+ [llength $cfg_flops] cfg_clk flops in $cfg_chain_count chains"
+set chains {}
+foreach chain [order_chains $core_flops $core_chain_count] {
+  lappend chains [list core_clk $chain]
+}
+foreach chain [order_chains $cfg_flops $cfg_chain_count] {
+  lappend chains [list cfg_clk $chain]
+}
+
+# Free the scan outputs from their tie cells
+proc disconnect_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    $iterm disconnect
+    set in_use 0
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set in_use 1
+      }
+    }
+    if {!$in_use} {
+      set inputs {}
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+          lappend inputs [$other getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach input $inputs {
+        if {[llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} {
+          odb::dbNet_destroy $input
+        }
+      }
+    }
+  }
+}
+
+# Stitch each chain from scan_in to scan_out
+# SDFH has only QN, so every stage inverts the shifted data.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set description {}
+set index 0
+foreach entry $chains {
+  lassign $entry domain chain
+  set source [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach inst $chain {
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect $source
+    set output [$inst findITerm QN]
+    set source [$output getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "scan_chain_${index}_[llength [$block getNets]]"]
+      $output connect $source
+    }
+  }
+  set scan_out [[$block findBTerm "scan_out\[$index\]"] getNet]
+  disconnect_driver $scan_out
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  lassign [[lindex $chain end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $scan_out
+  set length 0
+  set previous [lindex $chain 0]
+  foreach inst $chain {
+    lassign [$previous getLocation] x1 y1
+    lassign [$inst getLocation] x2 y2
+    set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
+    set previous $inst
+  }
+  puts [format "flow: chain %d %s %d flops, %.0f um between flops" \
+    $index $domain [llength $chain] [expr {double($length) / $dbu}]]
+  lappend description [dict create index $index clock $domain \
+    scan_in "scan_in\[$index\]" scan_out "scan_out\[$index\]" \
+    length [llength $chain] inversions [llength $chain] \
+    flops [lmap inst $chain {$inst getName}]]
+  incr index
+}
+global_connect
+
+# Write the chain description
+# Names are written as the database holds them, without the escapes before
+# brackets.
+set stream [open $build/scan_chains.json w]
+puts $stream "\{\"scan_enable\": \"scan_en\", \"test_mode\": \"test_mode\", \"shift_clock\": \"scan_clk\","
+puts $stream " \"cell\": \"SDFH\", \"data_in\": \"SI\", \"data_out\": \"QN\", \"chains\": \["
+set separator ""
+foreach chain $description {
+  set flops [join [lmap name [dict get $chain flops] {
+    string cat \" [string map {\\ ""} $name] \"
+  }] ", "]
+  puts -nonewline $stream $separator
+  puts $stream "  \{\"index\": [dict get $chain index], \"clock\": \"[dict get $chain clock]\",\
+ \"scan_in\": \"[dict get $chain scan_in]\", \"scan_out\": \"[dict get $chain scan_out]\",\
+ \"length\": [dict get $chain length], \"inversions\": [dict get $chain inversions],\
+ \"flops\": \[$flops\]\}"
+  set separator ","
+}
+puts $stream "\]\}"
+close $stream
+puts "flow: wrote $build/scan_chains.json"
+
+check_constraints
+save_stage 5_2_scan_chains

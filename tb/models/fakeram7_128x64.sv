@@ -1,0 +1,36 @@
+// Plain-write model of fakeram7_128x64
+
+module fakeram7_128x64 (
+  output logic [63:0]  rd_out,
+  input  logic [6:0]   addr_in,
+  input  logic         we_in,
+  input  logic [63:0]  wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [63:0] memory [0:127];
+
+  // Write replaces the word, read data follows only a read
+  always @(posedge clk) begin
+    if (ce_in === 1'b0) begin
+      rd_out <= 'x;
+    end
+    else if (ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in)) begin
+      rd_out <= memory[addr_in];
+    end
+    else if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
+      memory[addr_in] <= wd_in;
+      rd_out <= 'x;
+    end
+    else begin
+      // Corrupt every word on an unknown enable, write or address, because
+      // any of them may have written anywhere.
+      for (int index = 0; index < 128; index++) begin
+        memory[index] <= 'x;
+      end
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
