@@ -30,13 +30,13 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
 # Hold the placed design to its constraints and floorplan targets
-signoff-early: $(FLOW_BUILD)/5_1_global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_1_global_place.odb --out build/signoff/early
+signoff-early: $(FLOW_BUILD)/5_2_scan_chains.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_2_scan_chains.odb --out build/signoff/early
 
-check-placement: $(FLOW_BUILD)/5_1_global_place.odb
-	$(PYTHON_EXE) checks/check_floorplan.py $(FLOW_BUILD)/5_1_global_place.odb
+check-placement: $(FLOW_BUILD)/5_2_scan_chains.odb
+	$(PYTHON_EXE) checks/check_floorplan.py $(FLOW_BUILD)/5_2_scan_chains.odb
 
-ci: signoff-function xcheck global_place signoff-early check-placement
+ci: signoff-function xcheck scan_chains signoff-early check-placement
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/iommu

@@ -1,7 +1,7 @@
 // Autunite-IOMMU top level
 
 module iommu #(
-  parameter int MISS_CONTEXTS = 24
+  parameter int MISS_CONTEXTS = 16
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,
@@ -73,7 +73,7 @@ module iommu #(
   output logic [1:0]   s_axil_rresp
 );
 
-  // clocks
+  // select the clocks
   logic core_clock;
   logic cfg_clock;
 
@@ -105,7 +105,7 @@ module iommu #(
     cfg_reset_delayed_n <= cfg_rst_n;
   end
 
-  // scan chains are stitched by the flow
+  // tie off scan until the flow stitches the chains
   assign scan_out = 16'h0;
 
   // intake to P0
@@ -231,6 +231,7 @@ module iommu #(
   logic [3:0]  touch_way;
   logic        clear;
   logic [3:0]  clear_way;
+  logic        sweep_clear;
   logic [3:0]  fill_way;
 
   // output buffer
@@ -375,6 +376,7 @@ module iommu #(
     .touch_way              (touch_way),
     .clear                  (clear),
     .clear_way              (clear_way),
+    .sweep_clear            (sweep_clear),
     .fill_way               (fill_way),
     .output_free            (output_free),
     .reserve                (reserve),
@@ -469,8 +471,7 @@ module iommu #(
     .fill_set     (fill_set),
     .fill_way     (fill_way),
     .fill         (fill_grant),
-    .sweep        (sweep_active),
-    .sweep_set    (sweep_index)
+    .sweep        (sweep_clear)
   );
 
   // miss contexts

@@ -1,7 +1,7 @@
 // Lookup pipeline
 
 module iommu_lookup #(
-  parameter int MISS_CONTEXTS = 24
+  parameter int MISS_CONTEXTS = 16
 ) (
   input  logic                     clk,
   input  logic                     reset_n,
@@ -105,6 +105,7 @@ module iommu_lookup #(
   output logic [3:0]               touch_way,
   output logic                     clear,
   output logic [3:0]               clear_way,
+  output logic                     sweep_clear,
   input  logic [3:0]               fill_way,
 
   // output buffer
@@ -145,7 +146,7 @@ module iommu_lookup #(
   localparam logic [2:0] STATUS_RANGE      = 3'd4;
   localparam logic [2:0] STATUS_UNROUTED   = 3'd5;
 
-  // ---------------------------------------------------------------- P0
+  // P0 issue
 
   logic       mark_request;
   logic       lookup_request;
@@ -232,7 +233,7 @@ module iommu_lookup #(
     end
   end
 
-  // routing table in P0
+  // address the routing table
   logic [43:0] issue_page;
 
   assign issue_page = issue_addr[55:12];
@@ -242,7 +243,7 @@ module iommu_lookup #(
   assign routing_address    = sweep_active ? sweep_index : (grant_table ? table_index : issue_rid[15:8]);
   assign routing_write_data = sweep_active ? 32'h0 : table_write_data[31:0];
 
-  // cache ways in P0
+  // address the cache ways
   logic way_access;
 
   assign way_access     = sweep_active | grant_lookup | (grant_step & ~step_mark);
@@ -251,11 +252,11 @@ module iommu_lookup #(
   assign way_address    = sweep_active ? sweep_index : (grant_fill ? fill_set : (grant_step ? step_set : issue_page[7:0]));
   assign way_write_data = sweep_active ? 128'h0 : {42'h0, fill_word};
 
-  // context page compare
+  // compare the page with every context
   assign compare_region = step_valid & step_mark;
   assign compare_page   = compare_region ? invalidate_page : issue_page;
 
-  // ---------------------------------------------------------------- P1
+  // P1 lookup
 
   logic         p1_lookup;
   logic         p1_answer;
@@ -332,7 +333,7 @@ module iommu_lookup #(
     p1_table_data <= table_write_data;
   end
 
-  // routing entry
+  // take the routing entry
   logic routing_valid;
   logic keyed;
 
@@ -341,7 +342,7 @@ module iommu_lookup #(
   assign lookup_page     = p1_addr[55:12];
   assign keyed           = p1_lookup & routing_valid & p1_high_zero;
 
-  // tag compare
+  // compare the four tags
   logic [3:0] way_page_equal;
   logic [3:0] way_endpoint_equal;
   logic [3:0] way_invalidate_equal;
@@ -360,11 +361,15 @@ module iommu_lookup #(
   assign touch     = hit;
   assign touch_way = hit_way;
 
+  // The sweep clears the valid bits of its set in P1, where p1_set holds
+  // the index that P0 wrote to the ways one cycle earlier.
+  assign sweep_clear = p1_sweep;
+
   // clear the ways of an invalidation step
   assign clear     = p1_step;
   assign clear_way = {4{p1_step}} & set_valid & way_invalidate_equal & (invalidate_by_page ? way_page_equal : 4'hf);
 
-  // forward compare with the request in P2
+  // compare with the request in P2
   logic forward;
 
   assign forward = p1_ahead & p2_joined & (p2_endpoint == lookup_endpoint);
@@ -394,7 +399,7 @@ module iommu_lookup #(
   assign pending_write   = p1_request_write;
   assign pending_context = context_found ? merge_index : context_free_index;
 
-  // hit data
+  // select the hit translation
   logic [41:0] way_translation [4];
   logic [41:0] hit_translation;
   logic [39:0] hit_real_page;
@@ -410,11 +415,11 @@ module iommu_lookup #(
   assign hit_read        = hit_translation[40];
   assign hit_write       = hit_translation[41];
 
-  // answer result
+  // read the answered context
   assign result_valid   = p1_answer;
   assign result_context = p1_answer_context;
 
-  // descriptor table in P1
+  // address the descriptor table
   assign descriptor_enable     = p1_lookup | (p1_table & p1_table_select) | p1_sweep;
   assign descriptor_write      = p1_sweep | (p1_table & p1_table_select & p1_table_write);
   assign descriptor_address    = p1_lookup ? lookup_endpoint : p1_index;
@@ -434,7 +439,7 @@ module iommu_lookup #(
 
   assign step_in_flight = p1_step | p1_mark;
 
-  // ---------------------------------------------------------------- P2
+  // P2 check
 
   logic         p2_lookup;
   logic         p2_answer;
@@ -500,7 +505,7 @@ module iommu_lookup #(
     p2_high_zero      <= p1_high_zero;
   end
 
-  // descriptor fields
+  // split the descriptor
   logic         descriptor_valid;
   logic [2:0]   depth;
   logic [39:0]  tce_base;
@@ -519,7 +524,7 @@ module iommu_lookup #(
   assign bypass_base      = descriptor_read_data[100:77];
   assign bypass_size      = descriptor_read_data[112:101];
 
-  // outcome rules 2 to 7
+  // evaluate outcome rules 2 to 7
   logic        rule_unrouted;
   logic        rule_access;
   logic        rule_length;
@@ -577,7 +582,7 @@ module iommu_lookup #(
 
   assign lookup_check = (lookup_fault == STATUS_OK) & ~bypass_taken;
 
-  // release, walk start and pending update
+  // release, start the walk or update the entry
   assign release_valid        = p2_alloc & key_release;
   assign remove_valid         = p2_joined & key_release;
   assign check_context        = p2_context;
@@ -592,7 +597,7 @@ module iommu_lookup #(
   assign pending_fault        = rule_access ? STATUS_ACCESS : (rule_length ? STATUS_RANGE : STATUS_OK);
   assign pending_ready        = |(context_done & p2_context_select);
 
-  // table access result
+  // return the table access
   logic table_read_clk;
 
   always_ff @(posedge clk) begin
@@ -615,7 +620,7 @@ module iommu_lookup #(
     table_read_data <= p2_table_select ? descriptor_read_data : {96'h0, p2_routing_word};
   end
 
-  // ---------------------------------------------------------------- P3
+  // P3 translate
 
   logic        p3_valid;
   logic        p3_drain;
@@ -650,7 +655,7 @@ module iommu_lookup #(
     p3_tag           <= p2_tag;
   end
 
-  // form the response
+  // form the status and address
   logic permitted;
 
   assign permitted = p3_request_write ? p3_perm_write : p3_perm_read;

@@ -1,7 +1,7 @@
 // Miss contexts
 
 module iommu_miss #(
-  parameter int MISS_CONTEXTS = 24
+  parameter int MISS_CONTEXTS = 16
 ) (
   input  logic                           clk,
   input  logic                           reset_n,
@@ -117,9 +117,10 @@ module iommu_miss #(
     assign filled   = fill_grant & staged_select[context_number];
     assign marked   = (state != FREE) & (endpoint == invalidate_endpoint) & (mark_endpoint | (mark_region & page_match));
 
-    // A context freed while the request behind it is followed in P1 may
-    // take that follower's merge while free. The count then covers the
-    // follower's entry until P2 removes it, and an opening overrides it.
+    // A request in P1 that follows the request in P2 merges into its
+    // context even when P2 releases that context in the same cycle. The
+    // free context then counts the follower's entry until the follower's
+    // own P2 removes it, and an opening resets the count.
     always_ff @(posedge clk) begin
       if (!reset_delayed_n) begin
         state        <= FREE;
@@ -190,7 +191,7 @@ module iommu_miss #(
       page_match <= (page[43:9] == compare_page[43:9]) & (compare_region | (page[8:0] == compare_page[8:0])) & ~free_select[context_number];
     end
 
-    // key, loaded at allocation
+    // load the key at allocation
     iommu_clock_gate u_key_gate (
       .clk         (clk),
       .enable      (opened),
@@ -203,7 +204,7 @@ module iommu_miss #(
       page     <= lookup_page;
     end
 
-    // walk result
+    // load the walk result
     iommu_clock_gate u_result_gate (
       .clk         (clk),
       .enable      (finished),

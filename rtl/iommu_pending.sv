@@ -1,7 +1,7 @@
 // Pending request buffer
 
 module iommu_pending #(
-  parameter int MISS_CONTEXTS = 24
+  parameter int MISS_CONTEXTS = 16
 ) (
   input  logic                     clk,
   input  logic                     reset_n,
@@ -83,7 +83,7 @@ module iommu_pending #(
       end
     end
 
-    // request fields, loaded at the merge or allocation
+    // load the request fields at the merge or allocation
     iommu_clock_gate u_gate (
       .clk         (clk),
       .enable      (written),
@@ -95,7 +95,7 @@ module iommu_pending #(
       word <= join_word;
     end
 
-    // fault code from P2
+    // write the fault code in P2
     always_ff @(posedge clk) begin
       if (written) begin
         fault <= 3'd0;

@@ -1,7 +1,7 @@
 // Walk engine and AXI4 read manager
 
 module iommu_walk #(
-  parameter int MISS_CONTEXTS = 24
+  parameter int MISS_CONTEXTS = 16
 ) (
   input  logic                           clk,
   input  logic                           reset_n,
@@ -284,6 +284,7 @@ module iommu_walk #(
   iommu_walk_cache u_cache (
     .clk           (clk),
     .reset_n       (reset_delayed_n),
+    .port_reset_n  (reset_n),
     .clear_valid   (clear_valid),
     .clear_all     (clear_all),
     .clear_set     (clear_set),
@@ -667,8 +668,9 @@ module iommu_walk #(
     end
   end
 
+  // Check only once both resets have acted, since the state is unknown at power-up
   always_ff @(posedge clk) begin
-    if (reset_delayed_n) begin
+    if (reset_n && reset_delayed_n) begin
       if (m_axi_arvalid && m_axi_arready) begin
         one_read_per_id: assert (!reads_outstanding[m_axi_arid] && (int'(m_axi_arid) < CONTEXTS));
       end

@@ -3,6 +3,7 @@
 module iommu_walk_cache (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        port_reset_n,
 
   // clear and post-reset sweep
   input  logic        clear_valid,
@@ -255,8 +256,9 @@ module iommu_walk_cache (
   end
 
   // Checks
+  // Check only once both resets have acted, since the state is unknown at power-up
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && port_reset_n) begin
       one_way_hits: assert (!(match[0] && match[1]));
       one_port_access: assert (!(read_valid && step_valid));
       if (write_slot) begin
