@@ -96,11 +96,14 @@ module iommu_cfg (
   );
 
   // Core-domain registers
+  // The core side takes the registered cfg reset. cfg_rst_n carries the
+  // AXI4-Lite input delay of a full core cycle, so it cannot reach a core
+  // register at the core edge between two cfg edges.
   iommu_cfg_core u_core (
     .clk                    (core_clk),
     .reset_n                (core_reset_n),
     .reset_delayed_n        (core_reset_delayed_n),
-    .cfg_reset_n            (cfg_reset_n),
+    .cfg_reset_delayed_n    (cfg_reset_delayed_n),
     .scan_enable            (scan_enable),
     .request_toggle         (request_toggle),
     .request_write          (request_write),

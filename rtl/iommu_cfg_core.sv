@@ -4,7 +4,7 @@ module iommu_cfg_core (
   input  logic         clk,
   input  logic         reset_n,
   input  logic         reset_delayed_n,
-  input  logic         cfg_reset_n,
+  input  logic         cfg_reset_delayed_n,
   input  logic         scan_enable,
 
   // Request from the AXI4-Lite side
@@ -59,15 +59,15 @@ module iommu_cfg_core (
   logic             answer_dropped;
 
   // Accept a request
-  // The core takes a request only while both domains are out of reset, so a
-  // request that a cfg reset overtakes is dropped before it starts.
+  // A request still pending when the cfg reset reaches this side is never
+  // accepted, because the cfg side has already cleared its toggle.
   logic busy;
   logic accept;
   logic write_accept;
   logic read_accept;
 
   assign busy = table_valid || invalidate_valid;
-  assign accept = request_toggle != acknowledge_toggle && !busy && reset_n && reset_delayed_n && cfg_reset_n;
+  assign accept = request_toggle != acknowledge_toggle && !busy && reset_n && reset_delayed_n && cfg_reset_delayed_n;
   assign write_accept = accept && request_write;
   assign read_accept = accept && !request_write;
 
@@ -93,11 +93,11 @@ module iommu_cfg_core (
   assign table_complete = table_valid && table_done;
   assign invalidate_complete = invalidate_valid && invalidate_accept;
   assign table_read_complete = table_complete && !table_command[9];
-  assign acknowledge = (accept && !table_start && !invalidate_start) || ((table_complete || invalidate_complete) && !answer_dropped && cfg_reset_n);
+  assign acknowledge = (accept && !table_start && !invalidate_start) || ((table_complete || invalidate_complete) && !answer_dropped && cfg_reset_delayed_n);
 
   // Toggle the acknowledge
   always_ff @(posedge clk) begin
-    if (!reset_n || !cfg_reset_n) begin
+    if (!reset_n || !cfg_reset_delayed_n) begin
       acknowledge_toggle <= 1'b0;
     end
     else if (acknowledge) begin
@@ -106,6 +106,8 @@ module iommu_cfg_core (
   end
 
   // Drop the answer of a command that a cfg reset overtook
+  // The command itself still completes, since the core may already have
+  // latched it, but the cfg side no longer waits for the acknowledge.
   always_ff @(posedge clk) begin
     if (!reset_delayed_n) begin
       answer_dropped <= 1'b0;
@@ -113,12 +115,12 @@ module iommu_cfg_core (
     else if (table_complete || invalidate_complete) begin
       answer_dropped <= 1'b0;
     end
-    else if (busy && !cfg_reset_n) begin
+    else if (busy && !cfg_reset_delayed_n) begin
       answer_dropped <= 1'b1;
     end
   end
 
-  // Hold command valids until done
+  // Hold command valids until done, through a cfg reset
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       table_valid <= 1'b0;
@@ -275,8 +277,11 @@ module iommu_cfg_core (
 
   // Check toggles and commands
   always_ff @(posedge clk) begin
-    if (reset_n && cfg_reset_n && acknowledge) begin
+    if (reset_n && cfg_reset_delayed_n && acknowledge) begin
       one_answer_per_request : assert (request_toggle != acknowledge_toggle);
+    end
+    if (!reset_delayed_n) begin
+      no_accept_in_reset : assert (!accept && !table_complete && !invalidate_complete);
     end
     if (reset_n) begin
       one_command_at_a_time : assert (!(table_valid && invalidate_valid));

@@ -156,19 +156,19 @@ module iommu_cfg_port (
 
       STATE_EXECUTE: begin
         state_next = STATE_RESPOND;
-        if (select_core && core_reset_n && !command_refused) begin
-          state_next = STATE_CORE_WAIT;
-          request_launch = 1'b1;
-        end
-        if (select_core) begin
-          response_code_next = RESPONSE_SLVERR;
-        end
-        else if (select_id || select_config || select_core_reset) begin
+        response_code_next = RESPONSE_DECERR;
+        if (select_id || select_config || select_core_reset) begin
           response_code_next = RESPONSE_OKAY;
           read_data_next = local_read_data;
         end
-        else begin
-          response_code_next = RESPONSE_DECERR;
+
+        // Answer a core register here while the core is in reset or the command is malformed
+        if (select_core) begin
+          response_code_next = RESPONSE_SLVERR;
+        end
+        if (select_core && core_reset_n && !command_refused) begin
+          state_next = STATE_CORE_WAIT;
+          request_launch = 1'b1;
         end
       end
 

@@ -46,7 +46,7 @@ module iommu_intake (
   assign occupancy     = write_pointer - retire_pointer;
   assign request_word  = {req_write, req_len, req_tag, req_rid, req_addr};
 
-  // queue pointers
+  // move the queue pointers
   always_ff @(posedge clk) begin
     if (!reset_delayed_n) begin
       write_pointer  <= '0;
@@ -76,7 +76,7 @@ module iommu_intake (
     end
   end
 
-  // entry storage
+  // store the entries
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic            entry_clk;
     logic [WORD-1:0] word;

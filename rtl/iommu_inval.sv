@@ -71,7 +71,7 @@ module iommu_inval (
   logic         last_step;
   logic         settled;
 
-  // post-reset sweep of every table and way
+  // sweep every table and way after reset
   always_ff @(posedge clk) begin
     if (!reset_delayed_n) begin
       sweep_count <= '0;
@@ -176,9 +176,9 @@ module iommu_inval (
     end
   end
 
-  // The descriptor write reaches the macro in the P1 after its slot, and a
-  // lookup that read the old descriptor leaves P2 one cycle later, so the
-  // marking waits in SETTLE for one cycle.
+  // A descriptor write marks its contexts two cycles after its slot (SETTLE
+  // adds the second cycle), because the last lookup that read the old
+  // descriptor leaves P2 only then.
   assign mark_endpoint = state == MARK;
   assign mark_region   = state == MARK_REGION;
 

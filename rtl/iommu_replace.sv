@@ -16,19 +16,14 @@ module iommu_replace (
   output logic [3:0] fill_way,
   input  logic       fill,
 
-  // post-reset sweep
-  input  logic       sweep,
-  input  logic [7:0] sweep_set
+  // post-reset sweep, at the P1 set
+  input  logic       sweep
 );
 
   localparam int SETS = 256;
 
   logic [3:0] set_valid [SETS];
   logic [2:0] set_order [SETS];
-  logic [3:0] fill_set_valid;
-  logic [2:0] fill_set_order;
-  logic [3:0] first_invalid;
-  logic [3:0] victim;
 
   // Tree bit 0 points to the half holding the victim (0 ways 0 and 1),
   // bit 1 into ways 0 and 1, bit 2 into ways 2 and 3. A touch turns the
@@ -50,11 +45,21 @@ module iommu_replace (
     return result;
   endfunction
 
-  assign lookup_valid = set_valid[lookup_set];
+  // read the P1 set and the fill set
+  logic [3:0] lookup_set_valid;
+  logic [2:0] lookup_set_order;
+  logic [3:0] fill_set_valid;
+  logic [2:0] fill_set_order;
+
+  assign lookup_set_valid = set_valid[lookup_set];
+  assign lookup_set_order = set_order[lookup_set];
+  assign fill_set_valid   = set_valid[fill_set];
+  assign fill_set_order   = set_order[fill_set];
+  assign lookup_valid     = lookup_set_valid;
 
   // choose the fill way
-  assign fill_set_valid = set_valid[fill_set];
-  assign fill_set_order = set_order[fill_set];
+  logic [3:0] first_invalid;
+  logic [3:0] victim;
 
   assign first_invalid = !fill_set_valid[0] ? 4'b0001
                        : !fill_set_valid[1] ? 4'b0010
@@ -66,28 +71,62 @@ module iommu_replace (
 
   assign fill_way = (&fill_set_valid) ? victim : first_invalid;
 
-  // update each set
+  // new state of the P1 set
+  logic       lookup_update;
+  logic [3:0] lookup_next_valid;
+  logic [2:0] lookup_next_order;
+
+  assign lookup_update     = sweep | touch | clear;
+  assign lookup_next_valid = sweep ? 4'b0000 : (lookup_set_valid & ~({4{clear}} & clear_way));
+  assign lookup_next_order = sweep ? 3'b000 : (touch ? touched(lookup_set_order, touch_way) : lookup_set_order);
+
+  // A fill of the P1 set builds on that set's new state, so a hit touch
+  // and an invalidation clear in the same cycle are kept.
+  logic       same_set;
+  logic [3:0] fill_base_valid;
+  logic [2:0] fill_base_order;
+  logic [3:0] fill_next_valid;
+  logic [2:0] fill_next_order;
+
+  assign same_set        = lookup_update & (lookup_set == fill_set);
+  assign fill_base_valid = same_set ? lookup_next_valid : fill_set_valid;
+  assign fill_base_order = same_set ? lookup_next_order : fill_set_order;
+  assign fill_next_valid = fill_base_valid | fill_way;
+  assign fill_next_order = touched(fill_base_order, fill_way);
+
+  // decode the two set indices
+  logic [15:0] lookup_high;
+  logic [15:0] lookup_low;
+  logic [15:0] fill_high;
+  logic [15:0] fill_low;
+
+  always_comb begin
+    for (int value = 0; value < 16; value++) begin
+      lookup_high[value] = lookup_set[7:4] == 4'(value);
+      lookup_low[value]  = lookup_set[3:0] == 4'(value);
+      fill_high[value]   = fill_set[7:4] == 4'(value);
+      fill_low[value]    = fill_set[3:0] == 4'(value);
+    end
+  end
+
+  // hold or load each set
   for (genvar set = 0; set < SETS; set++) begin : g_set
     logic       at_lookup;
     logic       at_fill;
     logic [3:0] valid;
     logic [2:0] order;
-    logic [2:0] order_after_touch;
 
-    assign at_lookup = lookup_set == 8'(set);
-    assign at_fill   = fill & (fill_set == 8'(set));
-    assign order_after_touch = (touch && at_lookup) ? touched(order, touch_way) : order;
+    assign at_lookup = lookup_update & lookup_high[set / 16] & lookup_low[set % 16];
+    assign at_fill   = fill & fill_high[set / 16] & fill_low[set % 16];
 
-    // A fill sets its bit after an invalidation clear of the same set, so
-    // a fill written in the clear step's P1 cycle is kept.
     always_ff @(posedge clk) begin
-      if (sweep && sweep_set == 8'(set)) begin
-        valid <= 4'b0000;
-        order <= 3'b000;
+      if (at_fill) begin
+        valid <= fill_next_valid;
+        order <= fill_next_order;
       end
-      else begin
-        valid <= (valid & ~({4{clear && at_lookup}} & clear_way)) | ({4{at_fill}} & fill_way);
-        order <= at_fill ? touched(order_after_touch, fill_way) : order_after_touch;
+      else if (at_lookup) begin
+        valid <= lookup_next_valid;
+        order <= lookup_next_order;
       end
     end
 

@@ -71,7 +71,7 @@ module iommu_respond (
 
   assign output_free = reserved != 4'd8;
 
-  // queue pointers
+  // move the queue pointers
   always_ff @(posedge clk) begin
     if (!reset_delayed_n) begin
       queue_read  <= '0;
@@ -89,7 +89,7 @@ module iommu_respond (
     end
   end
 
-  // queue entries
+  // store the queue entries
   for (genvar slot = 0; slot < QUEUE; slot++) begin : g_slot
     logic        slot_clk;
     logic        written;
@@ -131,7 +131,7 @@ module iommu_respond (
     assign queue_word[slot] = word;
   end
 
-  // head register drives the port
+  // load the head register, which drives the port
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rsp_valid <= 1'b0;
