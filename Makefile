@@ -8,7 +8,9 @@ SIGNOFF_CONFIG := signoff/iommu.toml
 all: place
 
 include flow/flow.mk
+-include flow/backend.mk
 -include protocol/model.mk
+-include tests/scan/scan.mk
 
 help:
 	@echo "make ci          checks that run on every landing"

@@ -188,10 +188,12 @@ def check_keepouts(report, block):
     ring = round(KEEPOUT * dbu)
     rows = [row.getBBox() for row in block.getRows()]
     row_heights = {row.yMin() for row in rows}
-    cells = [inst for inst in block.getInsts() if inst.isPlaced() and not inst.getMaster().isBlock()]
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    unplaced = sum(1 for cell in cells if not cell.isPlaced())
+    cells = [cell for cell in cells if cell.isPlaced()]
 
     # Cells stand off the rows until detailed placement, so only a legal placement is searched
-    legal = all(cell.getLocation()[1] in row_heights for cell in cells)
+    legal = unplaced == 0 and all(cell.getLocation()[1] in row_heights for cell in cells)
     faults = []
     for inst in macros(block):
         name = inst.getName()
@@ -209,7 +211,12 @@ def check_keepouts(report, block):
             other = cell.getBBox()
             if other.xMin() < x2 and x1 < other.xMax() and other.yMin() < y2 and y1 < other.yMax():
                 faults.append(f"{cell.getName()} ({cell.getMaster().getName()}) lies in the keep-out of {name}")
-    searched = "free of cells" if legal else "cells not searched, since they are not legalized yet"
+    if unplaced:
+        searched = f"cells not searched, since {unplaced} are not placed yet"
+    elif not legal:
+        searched = "cells not searched, since they are not legalized yet"
+    else:
+        searched = "free of cells"
     report.result("keep-outs", faults, f"{KEEPOUT:.1f} um around every macro, held by a halo or cut rows; {searched}")
 
 

@@ -52,7 +52,8 @@ set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
 # Request and response
-set request_inputs [get_ports {req_valid req_addr[*] req_rid[*] req_tag[*] req_len[*] req_write rsp_ready}]
+set request_inputs [get_ports \
+  {req_valid req_addr[*] req_rid[*] req_tag[*] req_len[*] req_write rsp_ready}]
 set request_outputs [get_ports {req_ready rsp_valid rsp_addr[*] rsp_tag[*] rsp_status[*]}]
 set_input_delay {*}$core_outside -max 400 $request_inputs
 set_input_delay {*}$core_outside -min 0 $request_inputs

@@ -54,7 +54,8 @@ set_output_delay {*}$scan_outside -min 0 $scan_outputs
 # Time them against scan_clk as well, because scan_clk clocks every register behind them.
 # core_clk and cfg_clk drive only the multiplexer inputs that test_mode blocks here. Their input
 # delay keeps check_setup complete and times nothing.
-set other_inputs [get_ports -filter "direction == input" {req_* rsp_* m_axi_* s_axil_* core_rst_n cfg_rst_n test_mode scan_en core_clk cfg_clk}]
+set other_inputs [get_ports -filter "direction == input" \
+  {req_* rsp_* m_axi_* s_axil_* core_rst_n cfg_rst_n test_mode scan_en core_clk cfg_clk}]
 set other_outputs [get_ports -filter "direction == output" {req_* rsp_* m_axi_* s_axil_*}]
 set_input_delay {*}$scan_outside -max 2000 $other_inputs
 set_input_delay {*}$scan_outside -min 0 $other_inputs

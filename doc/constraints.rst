@@ -26,7 +26,7 @@ The block is timed in two modes, each with a constraint file of its own in ps an
      - shift
      - both domains
 
-Every clock has a setup uncertainty of 25 ps and a hold uncertainty of 8 ps. Clocks are ideal until the clock tree is built. After it, the flow sets ``::clock_tree_built`` to 1 and reads the file again, and the clocks are propagated.
+Every clock has a setup uncertainty of 25 ps and a hold uncertainty of 8 ps. Clocks are ideal until the clock tree is built. After it, ``::clock_tree_built`` is set to 1 and the file is read again, so the clocks are propagated.
 
 Modes
 ~~~~~
@@ -150,10 +150,10 @@ The files were read on the synthesized netlist of the flow (``build/flow/1_synth
      - Result
    * - OpenROAD on the synthesized netlist
      - func
-     - No empty query, ``check_setup`` clean. Worst setup slack -352 ps, on 42 core registers that sample ``cfg_rst_n`` directly. Worst other setup slack -33 ps.
+     - No empty query, ``check_setup`` clean. Worst setup slack -366 ps, on 42 core registers that sample ``cfg_rst_n`` directly. Worst other setup slack -22 ps.
    * - OpenROAD on the synthesized netlist
      - shift
-     - No empty query. ``check_setup`` finds 180 untimed endpoints behind clock gates, and none with ``scan_en`` left free. Worst setup slack 7602 ps.
+     - No empty query. ``check_setup`` finds 181 untimed endpoints behind clock gates, and none with ``scan_en`` left free. Worst setup slack 7619 ps.
    * - ``signoff run --early`` on the synthesized netlist
      - both
      - SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passed, and 4 exceptions counted.

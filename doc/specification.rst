@@ -132,3 +132,70 @@ Resets
 ------
 
 Both resets are synchronous and active low. Each domain registers its own reset once: the raw input clears the ready and valid registers of the domain's ports at the first edge where it is low, and the registered copy clears the logic behind them one edge later. A port therefore never completes a handshake at an edge where its logic is held in reset. The registers of the configuration handshake are cleared on both sides by either raw reset, which each domain samples directly as a timed synchronous input.
+
+Size
+----
+
+The first synthesis, at 24 contexts, gave 62,391 cells, well above the 48,000 placed instances that the block was planned at. ``MISS_CONTEXTS`` is therefore set to 16, the smallest accepted count, which gave 53,508 cells (7,005 um2 of standard cells beside 8,096 um2 of macros) and 53,737 placed standard cells after repair (runs 002 and 005 in the runs table). The planned size is corrected to about 56,000 instances once the clock tree and hold repair are added. The largest units are the miss contexts with their comparators, the replacement state (1,024 valid bits and 768 pseudo-LRU bits with their per-set update logic), the pending buffer and the walk engine's per-context slots.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with its long edges north and south. The core is sized from the synthesized cell and macro area at 52% utilization, and sits 2.16 um inside the die on every side, so that rows, M2 tracks and the macros' M4 pins stay on their grids. At 16 contexts this gives a die of 216.864 x 144.720 um and a core of 212.544 x 140.400 um.
+
+All eight macros stand in one row along the north edge, flush with it. A macro's pins are on its left edge in M4, so each macro is placed unrotated (R0, pins facing west) or mirrored (MY, pins facing east), and every pin edge faces a logic channel of at least 12 um.
+
+.. list-table:: Macro row, west to east
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Channel in front of the pins
+   * - ``u_way0``, ``u_way1``
+     - R0, MY (back to back)
+     - 12 um west, 21.4 um east (shared with ``u_way2``)
+   * - ``u_way2``, ``u_way3``
+     - R0, MY (back to back)
+     - 12 um east
+   * - ``u_descriptor_table``
+     - MY
+     - 12 um east, facing the routing table
+   * - ``u_routing_table``
+     - R0
+     - the same channel
+   * - gap of 34.5 um
+     -
+     - configuration logic, below the AXI4-Lite pins
+   * - ``u_walk.u_cache.u_walk_way0``, ``u_walk_way1`` (stacked)
+     - MY
+     - 12 um east, to the core edge
+
+The ways are 84 um tall, which leaves a south band of 56.4 um free of macros for the request, response and AXI4 pins and their escapes. The intake, the lookup pipeline, the contexts and the pending buffer are placed there by the placer, and the walk engine settles in the east below its macros. The channels in front of the macro pins are held to half density during global placement, so that the M4 escapes of the pins find room, and the limit is removed before detailed placement. A 1 um ring around each macro is kept free of cells.
+
+Pins are on M5. The 522 south pins are spread evenly over the edge, west to east: request, response, AXI4 read address, AXI4 read data, each group in the host bridge's port order. The 159 north pins hold the AXI4-Lite port, clocks, resets and test ports, at a 0.192 um pitch, with the clock pins in the middle of the edge. The order is kept in one file of the flow (``flow/iommu_pins.txt``), which the pin placement reads and which is handed over.
+
+Power grid
+----------
+
+The grid uses M1 to M7 only, and the chip's bumps land on the M7 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Share of the layer's tracks
+   * - M1, M2
+     - rails along every row
+     -
+   * - M5
+     - 0.12 um straps at a 5.4 um pitch, and 2.16 um over the macros to reach their M4 supply bars
+     -
+   * - M6
+     - 0.288 um straps at a 5.4 um pitch
+     - 15.7% (limit 20%)
+   * - M7
+     - 0.544 um straps at a 5.0 um pitch, VDD and VSS alternating
+     - 28.6% (limit 35%)
+
+The M7 pitch of 5 um divides the planned 50 um bump pitch, so every bump lands on the same pattern of straps. Each bump is a 16 um pad, which covers three straps of its rail, and sign-off gets a source point on each of them. Chip integration must confirm the bump pitch and pad size. The vias between the M6 and M7 straps are given a cut pitch, because the generator's default packing breaks the V6 spacing rule.
