@@ -18,6 +18,7 @@ help:
 	@echo "make xcheck      four-state reset check (Icarus)"
 	@echo "make place       flow through placement"
 	@echo "make model       protocol models (rumur), outside CI"
+	@echo "make model-faults  broken variants of the protocol models, each must fail"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
 
 # Run the testbench

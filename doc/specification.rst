@@ -72,14 +72,14 @@ There are ``MISS_CONTEXTS`` contexts (24 by default). A context holds its key (e
    * - Done
      - The result is held. Takes merges unless stale. Fill (unless stale) and answers are issued.
    * - Closing
-     - Fill written and every pending entry answered. Stays two more cycles, taking merges, so a lookup that read the set before the fill still finds it. A merge in this state sends the context back to Done.
+     - Fill written and every pending entry answered. Stays two more cycles, taking merges, so that the last answer, which reads the context's result in P3, has passed P3 before the context can be opened again. A merge in this state sends the context back to Done. A freed context keeps its result registers until it is opened again.
 
 The contexts are clock gated: each context's registers load only through its own gate, whose enable is the P1 allocation or a state change of that context.
 
 Pending buffer
 --------------
 
-The pending buffer has 64 entries. An entry holds the tag, the page offset ``addr[11:0]``, the length, the direction, the context number and a fault code. It is written at the end of P1 by a merge or allocation, its fault code at the end of P2, and it is freed by its answer slot or by a release in P2. The entry's registers are clock gated like the contexts'.
+The pending buffer has 64 entries. An entry holds the tag, the page offset ``addr[11:0]``, the length, the direction, the context number and a fault code. It is written at the end of P1 by a merge or allocation, its fault code at the end of P2, and it is freed by its answer slot or by a release in P2. An entry can be answered only from the cycle after its request has left P2, so its answer always carries the fault code and never races a release. The protocol model found this rule missing from the first version of this page. The entry's registers are clock gated like the contexts'.
 
 Translation cache and replacement
 ---------------------------------

@@ -11,8 +11,16 @@ const
   OUTPUT_ENTRIES : 2;
   CLOSING_CYCLES : 2;
   SWEEP_STEPS : 2;
+  -- The longest wait in the default run is 12 cycles
+  STALL_LIMIT : 16;
 
-  -- broken variants for the fault runs
+  -- Both together do not fit in one run, so the second run has access-key
+  -- faults and no invalidation
+
+  KEY_FAULTS : false;
+  INVALIDATIONS : true;
+
+  -- broken variants
   FAULT : 0;
   NO_FORWARD_COMPARE : 1;
   BUSY_CLEARED_BEFORE_DRAIN : 2;
@@ -35,7 +43,7 @@ type
   OutputSlot : 0..OUTPUT_ENTRIES-1;
   OutputCount : 0..OUTPUT_ENTRIES;
   Stage : 1..3;
-  Count : 0..16;
+  Count : 0..15;
   Step : 0..SWEEP_STEPS;
 
   Key : record
@@ -45,9 +53,9 @@ type
 
   Status : enum { OK, ACCESS_FAULT, UNROUTED, WALK_FAULT };
   Kind : enum { INV_ENDPOINT, INV_PAGE, DESCRIPTOR_VALID, DESCRIPTOR_INVALID };
-  Phase : enum { IDLE, TABLE_WAIT, WRITING, SWEEP, DRAIN, FINISHED };
+  Phase : enum { IDLE, TABLE_WAIT, WRITING, SWEEP, DRAIN };
   Source : enum { NO_SOURCE, LOOKUP_SOURCE, FILL_SOURCE, ANSWER_SOURCE, INVALIDATION_SOURCE };
-  OpKind : enum { BUBBLE, LOOKUP, FILL, ANSWER, SWEEP_STEP, TABLE_WRITE };
+  OpKind : enum { BUBBLE, LOOKUP, ANSWER, SWEEP_STEP, TABLE_WRITE };
   Decision : enum { HIT, MERGE, ALLOCATE };
   ContextState : enum { FREE, OPEN, WALKING, DONE, CLOSING };
 
@@ -57,7 +65,7 @@ type
     fault : boolean;
   end;
 
-  Presented : record
+  Port : record
     valid : boolean;
     id : RequestId;
     key : Key;
@@ -69,6 +77,7 @@ type
     release : boolean;
   end;
 
+  -- Operation in P1 to P3
   Op : record
     kind : OpKind;
     id : RequestId;
@@ -113,6 +122,7 @@ type
     ok : boolean;
     filled : boolean;
     closing_left : 0..CLOSING_CYCLES;
+    held : boolean;
   end;
 
   Entry : record
@@ -128,16 +138,18 @@ type
     current : boolean;
   end;
 
+  -- A translation is current when it was made from tables read after the
+  -- change that the running invalidation stands for. The bit is false before
+  -- an invalidation starts and for keys that it does not cover.
   Model : record
-    kind : Kind;
     phase : Phase;
-    real_step : Step;
+    kind : Kind;
     steps_left : Step;
     walk_cache_clear_pending : boolean;
     memory_changed : boolean;
     descriptor : array [Endpoint] of Descriptor;
     request : array [RequestId] of Request;
-    presented : Presented;
+    port : Port;
     intake : array [IntakeSlot] of RequestId;
     intake_count : IntakeCount;
     stage : array [Stage] of Op;
@@ -150,6 +162,7 @@ type
     walk_cache : array [Endpoint] of WalkCacheEntry;
     lookup_refused : boolean;
     rotation : 0..2;
+    stall : 0..STALL_LIMIT;
   end;
 
 var
@@ -162,19 +175,14 @@ begin
   return kind = INV_ENDPOINT | kind = INV_PAGE;
 end;
 
--- The invalidation always targets endpoint 0, page 0. Endpoints and pages are
--- interchangeable in the model, so no generality is lost.
+-- Every invalidation targets endpoint 0 and page 0. Endpoints and pages are
+-- interchangeable in the model, so this loses no case.
 function covered(kind : Kind; key : Key) : boolean;
 begin
   if kind = INV_PAGE then
     return key.endpoint = 0 & key.page = 0;
   end;
   return key.endpoint = 0;
-end;
-
-function invalidation_busy(phase : Phase) : boolean;
-begin
-  return phase != IDLE & phase != FINISHED;
 end;
 
 function walk_cache_blocked(phase : Phase; endpoint : Endpoint) : boolean;
@@ -185,7 +193,21 @@ begin
   return endpoint = 0 & (phase = SWEEP | phase = DRAIN);
 end;
 
--- Pipeline bookkeeping
+function kind_of(start : 0..4) : Kind;
+begin
+  switch start
+  case 1:
+    return INV_ENDPOINT;
+  case 2:
+    return INV_PAGE;
+  case 3:
+    return DESCRIPTOR_VALID;
+  else
+    return DESCRIPTOR_INVALID;
+  end;
+end;
+
+-- Slot sources
 
 function issued() : Count;
 begin
@@ -208,26 +230,6 @@ begin
   return count;
 end;
 
-function mergeable(c : Context) : boolean;
-begin
-  return c.state != FREE & !c.stale;
-end;
-
-function entries_of(c : ContextId) : Count;
-var
-  count : Count;
-begin
-  count := 0;
-  for i : EntryId do
-    if s.entry[i].valid & s.entry[i].context = c then
-      count := count + 1;
-    end;
-  end;
-  return count;
-end;
-
--- Waiting sources of the P0 slot
-
 function lookup_waiting() : boolean;
 begin
   return s.intake_count > issued() & reservations() < OUTPUT_ENTRIES;
@@ -236,9 +238,11 @@ end;
 function fill_candidate() : 0..CONTEXTS;
 begin
   for c : ContextId do
-    if s.context[c].state = DONE & !s.context[c].filled & s.context[c].ok
-       & (!s.context[c].stale | FAULT = STALE_CONTEXT_FILLS) then
-      return c;
+    if s.context[c].state = DONE then
+      if !s.context[c].filled & s.context[c].ok
+         & (!s.context[c].stale | FAULT = STALE_CONTEXT_FILLS) then
+        return c;
+      end;
     end;
   end;
   return CONTEXTS;
@@ -249,10 +253,14 @@ begin
   if reservations() >= OUTPUT_ENTRIES then
     return PENDING_ENTRIES;
   end;
+  -- Answer an entry only after its request has left P2. The P2 check writes
+  -- the fault code and may release the request, which removes the entry.
   for i : EntryId do
-    if s.entry[i].valid & s.context[s.entry[i].context].state = DONE
-       & (s.entry[i].checked | FAULT = ANSWER_BEFORE_CHECK) then
-      return i;
+    if s.entry[i].valid then
+      if s.context[s.entry[i].context].state = DONE
+         & (s.entry[i].checked | FAULT = ANSWER_BEFORE_CHECK) then
+        return i;
+      end;
     end;
   end;
   return PENDING_ENTRIES;
@@ -261,20 +269,6 @@ end;
 function invalidation_waiting() : boolean;
 begin
   return s.phase = TABLE_WAIT | (s.phase = SWEEP & s.steps_left > 0);
-end;
-
-function other_waiting(source : Source) : boolean;
-begin
-  switch source
-  case FILL_SOURCE:
-    return fill_candidate() < CONTEXTS;
-  case ANSWER_SOURCE:
-    return answer_candidate() < PENDING_ENTRIES;
-  case INVALIDATION_SOURCE:
-    return invalidation_waiting();
-  else
-    return false;
-  end;
 end;
 
 function rotation_source(index : 0..2) : Source;
@@ -289,39 +283,39 @@ begin
   end;
 end;
 
-function source_index(source : Source) : 0..2;
+function source_waiting(source : Source) : boolean;
 begin
   switch source
   case FILL_SOURCE:
-    return 0;
+    return fill_candidate() < CONTEXTS;
   case ANSWER_SOURCE:
-    return 1;
+    return answer_candidate() < PENDING_ENTRIES;
   else
-    return 2;
+    return invalidation_waiting();
   end;
 end;
 
--- A lookup that lost the slot in the previous cycle wins. Otherwise the
--- other sources win in rotation.
+-- A lookup that was refused the slot in the previous cycle wins it now.
+-- Otherwise the other sources take the slot in rotation.
 function grant() : Source;
 var
   index : 0..2;
-  any_other : boolean;
+  other : boolean;
 begin
-  any_other := false;
+  other := false;
   for k : 0..2 do
-    if other_waiting(rotation_source(k)) then
-      any_other := true;
+    if source_waiting(rotation_source(k)) then
+      other := true;
     end;
   end;
 
-  if lookup_waiting() & (!any_other | s.lookup_refused) then
+  if lookup_waiting() & (!other | s.lookup_refused) then
     return LOOKUP_SOURCE;
   end;
 
   for k : 0..2 do
     index := (s.rotation + k) % 3;
-    if other_waiting(rotation_source(index)) then
+    if source_waiting(rotation_source(index)) then
       return rotation_source(index);
     end;
   end;
@@ -338,12 +332,27 @@ begin
   return WAYS;
 end;
 
-function victim_needed() : boolean;
+function mergeable(c : Context) : boolean;
 begin
-  return grant() = FILL_SOURCE & lowest_invalid_way() = WAYS;
+  return c.state != FREE & !c.stale;
 end;
 
--- Ghost checks
+function entries_of(c : ContextId) : Count;
+var
+  count : Count;
+begin
+  count := 0;
+  for i : EntryId do
+    if s.entry[i].valid then
+      if s.entry[i].context = c then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+-- Checks
 
 function places(r : RequestId) : Count;
 var
@@ -358,13 +367,8 @@ begin
     end;
   end;
   for k : Stage do
-    if k >= 2 & s.stage[k].kind = LOOKUP then
-      if s.stage[k].id = r & (k = 3 | s.stage[k].decision = HIT) then
-        count := count + 1;
-      end;
-    end;
-    if s.stage[k].kind = ANSWER then
-      if s.stage[k].id = r then
+    if s.stage[k].kind = ANSWER | (s.stage[k].kind = LOOKUP & k >= 2) then
+      if s.stage[k].id = r & (k = 3 | s.stage[k].kind = ANSWER | s.stage[k].decision = HIT) then
         count := count + 1;
       end;
     end;
@@ -386,6 +390,61 @@ begin
   return count;
 end;
 
+function old_translation_present() : boolean;
+begin
+  for w : Way do
+    if s.valid[w] then
+      if covered(s.kind, s.word[w].tag) & !s.word[w].current then
+        return true;
+      end;
+    end;
+  end;
+  if s.walk_cache[0].valid then
+    if !s.walk_cache[0].current then
+      return true;
+    end;
+  end;
+  for c : ContextId do
+    if s.context[c].state = WALKING | s.context[c].state = DONE | s.context[c].state = CLOSING
+       | (s.context[c].state = FREE & s.context[c].held) then
+      if covered(s.kind, s.context[c].key) & !isundefined(s.context[c].current) then
+        if !s.context[c].current then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  for k : Stage do
+    alias op : s.stage[k] do
+      if op.kind = LOOKUP & k = 1 then
+        if covered(s.kind, op.key) then
+          for w : Way do
+            if op.tag_match[w] & s.valid[w] & !op.tag_current[w] then
+              return true;
+            end;
+          end;
+        end;
+      elsif (op.kind = LOOKUP & k >= 2) | op.kind = ANSWER then
+        if !isundefined(op.current) then
+          if covered(s.kind, op.translation) & !op.current then
+            return true;
+          end;
+        end;
+      end;
+    end;
+  end;
+  for k : OutputSlot do
+    if k < s.output_count then
+      if s.output[k].status = OK then
+        if covered(s.kind, s.output[k].translation) & !s.output[k].current then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 procedure make_bubble(var op : Op);
 begin
   undefine op;
@@ -396,6 +455,7 @@ procedure free_context(var c : Context);
 begin
   undefine c;
   c.state := FREE;
+  c.held := false;
 end;
 
 procedure free_entry(var e : Entry);
@@ -404,75 +464,128 @@ begin
   e.valid := false;
 end;
 
--- Start states
-
-ruleset kind : Kind do
-  startstate "reset"
-    undefine s;
-    s.kind := kind;
-    s.phase := IDLE;
-    s.steps_left := 0;
-    s.walk_cache_clear_pending := false;
-    s.memory_changed := false;
-    for e : Endpoint do
-      s.descriptor[e].current := !(e = 0 & (kind = DESCRIPTOR_VALID | kind = DESCRIPTOR_INVALID));
-      s.descriptor[e].release := false;
-      s.walk_cache[e].valid := false;
+-- Clear every current bit when INV_BUSY clears, so that the next
+-- invalidation starts from the same states
+procedure forget_changes();
+begin
+  s.memory_changed := false;
+  for e : Endpoint do
+    s.descriptor[e].current := false;
+    if s.walk_cache[e].valid then
+      s.walk_cache[e].current := false;
     end;
-    for r : RequestId do
-      s.request[r].accepted := false;
-    end;
-    s.presented.valid := false;
-    s.intake_count := 0;
-    for k : Stage do
-      make_bubble(s.stage[k]);
-    end;
-    s.output_count := 0;
-    for w : Way do
-      s.valid[w] := false;
-    end;
-    for c : ContextId do
-      free_context(s.context[c]);
-    end;
-    for i : EntryId do
-      free_entry(s.entry[i]);
-    end;
-    s.lookup_refused := false;
-    s.rotation := 0;
   end;
+  for w : Way do
+    if s.valid[w] then
+      s.word[w].current := false;
+    end;
+  end;
+  for c : ContextId do
+    if s.context[c].state != OPEN & (s.context[c].state != FREE | s.context[c].held) then
+      s.context[c].descriptor_current := false;
+      s.context[c].upper_current := false;
+      if !isundefined(s.context[c].current) then
+        s.context[c].current := false;
+      end;
+    end;
+  end;
+  for k : Stage do
+    alias op : s.stage[k] do
+      if op.kind = LOOKUP & k = 1 then
+        for w : Way do
+          op.tag_current[w] := false;
+        end;
+      end;
+      if op.kind = LOOKUP & k = 2 then
+        op.descriptor_current := false;
+      end;
+      if op.kind != BUBBLE & !isundefined(op.current) then
+        op.current := false;
+      end;
+    end;
+  end;
+  for k : OutputSlot do
+    if k < s.output_count then
+      if s.output[k].status = OK then
+        s.output[k].current := false;
+      end;
+    end;
+  end;
+end;
+
+-- Reset
+
+startstate "reset"
+  undefine s;
+  s.phase := IDLE;
+  s.steps_left := 0;
+  s.walk_cache_clear_pending := false;
+  s.memory_changed := false;
+  for e : Endpoint do
+    s.descriptor[e].current := false;
+    s.descriptor[e].release := false;
+    s.walk_cache[e].valid := false;
+  end;
+  for r : RequestId do
+    s.request[r].accepted := false;
+  end;
+  s.port.valid := false;
+  s.intake_count := 0;
+  for k : Stage do
+    make_bubble(s.stage[k]);
+  end;
+  s.output_count := 0;
+  for w : Way do
+    s.valid[w] := false;
+  end;
+  for c : ContextId do
+    free_context(s.context[c]);
+  end;
+  for i : EntryId do
+    free_entry(s.entry[i]);
+  end;
+  s.lookup_refused := false;
+  s.rotation := 0;
+  s.stall := 0;
 end;
 
 -- Request port
 
 ruleset id : RequestId; endpoint : Endpoint; page : Page; fault : boolean do
-  rule "present request"
-    !s.presented.valid & !s.request[id].accepted
+  rule "request"
+    !s.port.valid & !s.request[id].accepted & s.intake_count < INTAKE_DEPTH
+    & (fault -> KEY_FAULTS)
   ==>
-    s.presented.valid := true;
-    s.presented.id := id;
-    s.presented.key.endpoint := endpoint;
-    s.presented.key.page := page;
-    s.presented.fault := fault;
+    s.port.valid := true;
+    s.port.id := id;
+    s.port.key.endpoint := endpoint;
+    s.port.key.page := page;
+    s.port.fault := fault;
   end;
 end;
 
 -- One core_clk cycle
+-- The walk input is 0 for none, then one value per context for a walk that
+-- returns a leaf, then one per context for a walk that ends in a fault. The
+-- invalidation input is 0 for none, 1 to 4 for a start of each kind and 5 for
+-- the end of the walk-cache clear.
 
-ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
-        clear_walk_cache : boolean; victim : Way do
+ruleset respond : boolean; walk : 0..2*CONTEXTS; invalidation : 0..5 do
   rule "cycle"
     (respond -> s.output_count > 0)
-    & (walk = CONTEXTS -> walk_ok)
-    & (walk < CONTEXTS -> s.context[walk].state = WALKING)
-    & (start > 0 -> s.phase = IDLE & (start = 1 | s.kind != INV_PAGE))
-    & (clear_walk_cache -> s.walk_cache_clear_pending & s.phase = SWEEP)
-    & (victim = 0 | victim_needed())
+    & (walk > 0 -> s.context[(walk - 1) % CONTEXTS].state = WALKING)
+    & (invalidation >= 1 & invalidation <= 4 -> s.phase = IDLE & INVALIDATIONS)
+    & (invalidation = 5 -> s.walk_cache_clear_pending)
   ==>
   var
     old : Model;
+    kind : Kind;
     source : Source;
     lookup_ready : boolean;
     next_lookup : Count;
+    fill : 0..CONTEXTS;
+    answer : 0..PENDING_ENTRIES;
+    way : 0..WAYS;
     p0 : Op;
     p2 : Op;
     p3 : Op;
@@ -486,16 +599,31 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
     target : 0..CONTEXTS;
     free_context_id : 0..CONTEXTS;
     free_entry_id : 0..PENDING_ENTRIES;
-    answer : 0..PENDING_ENTRIES;
-    fill : 0..CONTEXTS;
-    way : 0..WAYS;
-    position : Step;
     use_walk_cache : boolean;
     base : boolean;
     response : Response;
-    wanted : Key;
+    waiting_on_environment : boolean;
+    start : 0..4;
+    clear_walk_cache : boolean;
+    walk_context : 0..CONTEXTS;
+    walk_ok : boolean;
   begin
+    -- Decode the inputs
     old := s;
+    if invalidation <= 4 then
+      start := invalidation;
+    else
+      start := 0;
+    end;
+    clear_walk_cache := invalidation = 5;
+    if walk = 0 then
+      walk_context := CONTEXTS;
+    else
+      walk_context := (walk - 1) % CONTEXTS;
+    end;
+    walk_ok := walk <= CONTEXTS;
+
+    -- Sample the slot sources
     source := grant();
     lookup_ready := lookup_waiting();
     fill := fill_candidate();
@@ -509,29 +637,29 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
       released[c] := false;
     end;
 
-    -- Decide the invalidation edges of this cycle
-    marking := (start > 0 & memory_kind(old.kind)) | old.stage[2].kind = TABLE_WRITE;
-    memory_after := old.memory_changed | (start > 0 & memory_kind(old.kind));
+    -- Take the invalidation events of this edge
+    if start > 0 then
+      kind := kind_of(start);
+    elsif old.phase != IDLE then
+      kind := old.kind;
+    end;
+    marking := (start > 0 & memory_kind(kind)) | old.stage[2].kind = TABLE_WRITE;
+    memory_after := old.memory_changed | (start > 0 & memory_kind(kind));
     if clear_walk_cache then
       s.walk_cache[0].valid := false;
       undefine s.walk_cache[0].current;
       s.walk_cache_clear_pending := false;
     end;
 
-    -- Response port
+    -- Hand the head response to the port
     if respond then
       response := old.output[0];
       alias r : old.request[response.id] do
         if !r.accepted then
           error "response for a request that is not outstanding";
         end;
-        if response.status = OK then
-          if response.translation != r.key then
-            error "response carries the translation of another page";
-          end;
-          if old.phase = FINISHED & covered(old.kind, r.key) & !response.current then
-            error "translation from before the invalidation left after INV_BUSY cleared";
-          end;
+        if response.status = OK & response.translation != r.key then
+          error "response carries the translation of another page";
         end;
         if r.fault & (response.status = OK | response.status = WALK_FAULT) then
           error "access fault lost";
@@ -551,7 +679,21 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
       undefine s.output[s.output_count];
     end;
 
-    -- P3 translate, into the output buffer
+    -- Translate in P3 and fill the output buffer
+    if old.stage[3].kind = ANSWER & isundefined(old.stage[3].status) then
+      alias c : old.context[old.stage[3].context] do
+        if !(c.state = DONE | c.state = CLOSING | (c.state = FREE & c.held)) then
+          error "answer reads its context after the context was reused";
+        end;
+        if c.ok then
+          old.stage[3].status := OK;
+          old.stage[3].translation := c.key;
+          old.stage[3].current := c.current;
+        else
+          old.stage[3].status := WALK_FAULT;
+        end;
+      end;
+    end;
     if old.stage[3].kind = LOOKUP | old.stage[3].kind = ANSWER then
       if s.output_count = OUTPUT_ENTRIES then
         error "output buffer overflow";
@@ -568,7 +710,7 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
       s.output_count := s.output_count + 1;
     end;
 
-    -- P2 check
+    -- Check in P2
     make_bubble(p3);
     alias op : old.stage[2] do
       if op.kind = ANSWER then
@@ -589,7 +731,7 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
           end;
         end;
 
-        -- Release the context or the entry for a key-shared rule
+        -- Release for a rule of the key
         if op.decision != HIT & op.release then
           if s.entry[op.entry].valid then
             if s.entry[op.entry].id = op.id then
@@ -605,7 +747,7 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
           end;
         end;
 
-        -- Write the fault code and start the walk
+        -- Write the fault code, start the walk
         if op.decision != HIT & !op.release then
           if op.decision = MERGE & old.context[op.context].state = FREE then
             error "request merged into a context that was freed";
@@ -618,13 +760,14 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
           end;
           if op.decision = ALLOCATE then
             alias c : s.context[op.context] do
+              -- The engine reads after this edge, so a mark at this edge blocks it
               use_walk_cache := old.walk_cache[op.key.endpoint].valid
                 & !(op.key.endpoint = 0 & clear_walk_cache)
                 & !walk_cache_blocked(old.phase, op.key.endpoint)
-                & !(marking & FAULT != WALK_CACHE_NOT_BLOCKED & op.key.endpoint = 0);
-              if op.key.endpoint != 0 then
-                base := true;
-              elsif memory_kind(old.kind) then
+                & !(marking & op.key.endpoint = 0 & FAULT != WALK_CACHE_NOT_BLOCKED);
+              if old.phase = IDLE & start = 0 then
+                base := false;
+              elsif memory_kind(kind) then
                 base := memory_after;
               else
                 base := op.descriptor_current;
@@ -633,8 +776,10 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
               c.descriptor_current := op.descriptor_current;
               c.full_walk := !use_walk_cache;
               c.upper_current := base;
-              if !covered(old.kind, op.key) then
-                c.current := true;
+              if old.phase = IDLE & start = 0 then
+                c.current := false;
+              elsif !covered(kind, op.key) then
+                c.current := false;
               elsif use_walk_cache then
                 c.current := base & old.walk_cache[op.key.endpoint].current;
               else
@@ -647,7 +792,7 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
       end;
     end;
 
-    -- P1 lookup
+    -- Look up in P1
     make_bubble(p2);
     alias op : old.stage[1] do
       if op.kind = LOOKUP then
@@ -671,11 +816,10 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
           p2.translation := op.key;
           p2.current := op.tag_current[hit_way];
         else
-          -- Take the context of the request ahead, else a context from the CAM
+          -- Try the forward compare, then the CAM
           target := CONTEXTS;
           if op.ahead_match & old.stage[2].kind = LOOKUP then
-            if old.stage[2].decision != HIT
-               & old.stage[2].key.endpoint = op.key.endpoint then
+            if old.stage[2].decision != HIT & old.stage[2].key.endpoint = op.key.endpoint then
               if mergeable(old.context[old.stage[2].context]) then
                 target := old.stage[2].context;
               end;
@@ -702,8 +846,7 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
             end;
           end;
 
-          if free_entry_id = PENDING_ENTRIES
-             | (target = CONTEXTS & free_context_id = CONTEXTS) then
+          if free_entry_id = PENDING_ENTRIES | (target = CONTEXTS & free_context_id = CONTEXTS) then
             if FAULT = STALL_IN_P1 then
               stall := true;
             else
@@ -721,11 +864,10 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
               p2.decision := ALLOCATE;
               p2.context := free_context_id;
               opened[free_context_id] := true;
-              alias c : s.context[free_context_id] do
-                c.state := OPEN;
-                c.key := op.key;
-                c.stale := false;
-              end;
+              undefine s.context[free_context_id];
+              s.context[free_context_id].state := OPEN;
+              s.context[free_context_id].key := op.key;
+              s.context[free_context_id].stale := false;
             end;
             p2.entry := free_entry_id;
             alias e : s.entry[free_entry_id] do
@@ -741,7 +883,7 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
         if cancel | stall then
           make_bubble(p2);
         else
-          -- Accept the request from the intake queue
+          -- Pop the intake queue
           if old.intake[0] != op.id then
             error "lookup in P1 is not the head of the intake queue";
           end;
@@ -753,6 +895,8 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
           s.intake_count := old.intake_count - 1;
           undefine s.intake[s.intake_count];
         end;
+      elsif op.kind = ANSWER then
+        p2 := op;
       elsif op.kind = SWEEP_STEP then
         for w : Way do
           if op.sweep_match[w] & old.valid[w] then
@@ -760,16 +904,14 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
             undefine s.word[w];
           end;
         end;
-      elsif op.kind = ANSWER then
-        p2 := op;
       elsif op.kind = TABLE_WRITE then
         s.descriptor[0].current := true;
-        s.descriptor[0].release := old.kind = DESCRIPTOR_INVALID;
+        s.descriptor[0].release := kind = DESCRIPTOR_INVALID;
         p2 := op;
       end;
     end;
 
-    -- P0 issue
+    -- Grant the P0 slot
     make_bubble(p0);
     if stall then
       source := NO_SOURCE;
@@ -795,6 +937,11 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
         if old.context[c].state != FREE then
           p0.page_match[c] := old.context[c].key.page = p0.key.page;
         end;
+        -- The CAM also compares the key left in a free context. Take that
+        -- old key as matching, so that only the clear below hides it.
+        if opened[c] then
+          p0.page_match[c] := true;
+        end;
         if (opened[c] | released[c]) & FAULT != PAGE_MATCH_KEPT then
           p0.page_match[c] := false;
         end;
@@ -811,8 +958,10 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
       if old.context[fill].stale then
         error "stale context fills the translation cache";
       end;
+      -- With two pages in two ways a fill never finds the set full. Where a
+      -- sweep step clears the same way at this edge, the fill wins.
       if way = WAYS then
-        way := victim;
+        way := 0;
       end;
       s.word[way].tag := old.context[fill].key;
       s.word[way].current := old.context[fill].current;
@@ -821,20 +970,13 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
 
     case ANSWER_SOURCE:
       alias e : old.entry[answer] do
-        alias c : old.context[e.context] do
           p0.kind := ANSWER;
           p0.id := e.id;
+          p0.context := e.context;
           p0.drain := false;
           if e.fault then
             p0.status := ACCESS_FAULT;
-          elsif !c.ok then
-            p0.status := WALK_FAULT;
-          else
-            p0.status := OK;
-            p0.translation := c.key;
-            p0.current := c.current;
           end;
-        end;
       end;
       free_entry(s.entry[answer]);
 
@@ -843,19 +985,13 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
         p0.kind := TABLE_WRITE;
         s.phase := WRITING;
       else
+        -- The first step sweeps the modelled set
         p0.kind := SWEEP_STEP;
-        if old.kind = INV_PAGE then
-          position := 1;
-        else
-          position := SWEEP_STEPS - old.steps_left + 1;
-        end;
         for w : Way do
           p0.sweep_match[w] := false;
-          if position = old.real_step & old.valid[w] then
-            if old.kind = INV_PAGE then
-              p0.sweep_match[w] := old.word[w].tag.endpoint = 0 & old.word[w].tag.page = 0;
-            else
-              p0.sweep_match[w] := old.word[w].tag.endpoint = 0;
+          if old.steps_left = SWEEP_STEPS | kind = INV_PAGE then
+            if old.valid[w] & old.word[w].tag.endpoint = 0 then
+              p0.sweep_match[w] := kind != INV_PAGE | old.word[w].tag.page = 0;
             end;
           end;
         end;
@@ -864,9 +1000,9 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
     else
     end;
 
-    -- Walk engine result
-    if walk < CONTEXTS then
-      alias c : s.context[walk] do
+    -- Return a walk
+    if walk_context < CONTEXTS then
+      alias c : s.context[walk_context] do
         c.state := DONE;
         c.ok := walk_ok;
         if !walk_ok then
@@ -878,28 +1014,36 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
       end;
     end;
 
-    -- Close contexts that have filled and answered
+    -- Close and free contexts
     for c : ContextId do
       alias context : s.context[c] do
-        if old.context[c].state = CLOSING & context.state = CLOSING then
+        if old.context[c].state = FREE & old.context[c].held & context.state = FREE then
+          free_context(context);
+        elsif old.context[c].state = CLOSING & context.state = CLOSING then
           if context.closing_left = 1 then
-            free_context(context);
+            -- Keep the registers for one cycle, in which the last answer
+            -- reads them in P3
+            context.state := FREE;
+            context.held := true;
+            undefine context.closing_left;
           else
             context.closing_left := context.closing_left - 1;
           end;
-        elsif context.state = DONE & entries_of(c) = 0
-              & (context.filled | context.stale | !context.ok) then
-          if FAULT = NO_CLOSING then
-            free_context(context);
-          else
-            context.state := CLOSING;
-            context.closing_left := CLOSING_CYCLES;
+        elsif context.state = DONE then
+          if entries_of(c) = 0 & (context.filled | context.stale | !context.ok) then
+            if FAULT = NO_CLOSING then
+              context.state := FREE;
+              context.held := true;
+            else
+              context.state := CLOSING;
+              context.closing_left := CLOSING_CYCLES;
+            end;
           end;
         end;
       end;
     end;
 
-    -- Mark stale every context of the region or endpoint
+    -- Mark contexts stale
     if marking then
       for c : ContextId do
         if old.context[c].state != FREE & s.context[c].state != FREE then
@@ -910,14 +1054,14 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
       end;
     end;
 
-    -- Invalidation sequence
+    -- Step the invalidation
     if start > 0 then
-      s.real_step := start;
-      if memory_kind(old.kind) then
+      s.kind := kind;
+      if memory_kind(kind) then
         s.memory_changed := true;
         s.phase := SWEEP;
         s.walk_cache_clear_pending := true;
-        if old.kind = INV_PAGE then
+        if kind = INV_PAGE then
           s.steps_left := 1;
         else
           s.steps_left := SWEEP_STEPS;
@@ -941,14 +1085,12 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
     s.stage[2] := p2;
     s.stage[3] := p3;
 
-    -- Start the drain once the sweep, the walk-cache clear and the stale contexts are done
+    -- Start the drain
     if old.phase = SWEEP & old.steps_left = 0 & old.stage[1].kind != SWEEP_STEP
        & !old.walk_cache_clear_pending
        & !exists c : ContextId do old.context[c].state != FREE & old.context[c].stale end then
-      if FAULT = BUSY_CLEARED_BEFORE_DRAIN then
-        s.phase := FINISHED;
-      else
-        s.phase := DRAIN;
+      s.phase := DRAIN;
+      if FAULT != BUSY_CLEARED_BEFORE_DRAIN then
         for k : Stage do
           if k >= 2 & (s.stage[k].kind = LOOKUP | s.stage[k].kind = ANSWER) then
             s.stage[k].drain := true;
@@ -961,33 +1103,56 @@ ruleset respond : boolean; walk : 0..CONTEXTS; walk_ok : boolean; start : Step;
         end;
       end;
     end;
+
+    -- Clear INV_BUSY
     if s.phase = DRAIN then
       if !exists k : Stage do
            (s.stage[k].kind = LOOKUP | s.stage[k].kind = ANSWER) & s.stage[k].drain end
          & !exists k : OutputSlot do k < s.output_count & s.output[k].drain end then
-        s.phase := FINISHED;
-        undefine s.real_step;
+        if old_translation_present() then
+          error "translation from before the invalidation can be used after INV_BUSY cleared";
+        end;
+        s.phase := IDLE;
+        undefine s.kind;
         s.steps_left := 0;
+        forget_changes();
       end;
     end;
 
-    -- Take the presented request into the intake queue
-    if old.presented.valid & old.intake_count < INTAKE_DEPTH then
-      alias r : s.request[old.presented.id] do
+    -- Take the request
+    if old.port.valid then
+      alias r : s.request[old.port.id] do
         r.accepted := true;
-        r.key := old.presented.key;
-        r.fault := old.presented.fault;
+        r.key := old.port.key;
+        r.fault := old.port.fault;
       end;
-      s.intake[s.intake_count] := old.presented.id;
+      s.intake[s.intake_count] := old.port.id;
       s.intake_count := s.intake_count + 1;
-      undefine s.presented;
-      s.presented.valid := false;
+      undefine s.port;
+      s.port.valid := false;
     end;
 
-    -- Arbiter state
+    -- Update the arbiter
     s.lookup_refused := lookup_ready & source != LOOKUP_SOURCE;
-    if source = FILL_SOURCE | source = ANSWER_SOURCE | source = INVALIDATION_SOURCE then
-      s.rotation := (source_index(source) + 1) % 3;
+    if source = FILL_SOURCE then
+      s.rotation := 1;
+    elsif source = ANSWER_SOURCE then
+      s.rotation := 2;
+    elsif source = INVALIDATION_SOURCE then
+      s.rotation := 0;
+    end;
+
+    -- Count the cycles without a response in which neither rsp_ready nor a
+    -- walk holds the block up
+    waiting_on_environment := (old.output_count > 0 & !respond)
+      | exists c : ContextId do old.context[c].state = WALKING end;
+    if respond | !exists r : RequestId do s.request[r].accepted end then
+      s.stall := 0;
+    elsif !waiting_on_environment then
+      if old.stall = STALL_LIMIT then
+        error "accepted request not answered within STALL_LIMIT cycles";
+      end;
+      s.stall := old.stall + 1;
     end;
   end;
 end;
@@ -1006,18 +1171,3 @@ invariant "no tag sits in two valid ways of one set"
   forall w1 : Way do forall w2 : Way do
     (w1 < w2 & s.valid[w1] & s.valid[w2]) -> s.word[w1].tag != s.word[w2].tag
   end end;
-
-invariant "no cache or walk holds a translation from before the invalidation once INV_BUSY is clear"
-  s.phase = FINISHED ->
-    (forall w : Way do
-       (s.valid[w] & covered(s.kind, s.word[w].tag)) -> s.word[w].current
-     end
-     & (s.walk_cache[0].valid -> s.walk_cache[0].current)
-     & forall c : ContextId do
-         (s.context[c].state != FREE & s.context[c].state != OPEN
-          & covered(s.kind, s.context[c].key)) ->
-           (!s.context[c].stale & (isundefined(s.context[c].current) | s.context[c].current))
-       end);
-
-liveness "every accepted request is answered"
-  forall r : RequestId do !s.request[r].accepted end;
