@@ -65,17 +65,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=streams",
-      "+test=keys",
-      "+test=overload",
-      "+test=tables",
-      "+test=answers",
-      "+test=invalidate",
-      "+test=resets",
-      "+test=backpressure",
-      "+test=faults",
-      "+test=mixed +seed=2"
+      "+test=workload +seed=1",
+      "+test=streams +seed=2",
+      "+test=keys +seed=3",
+      "+test=overload +seed=4",
+      "+test=tables +seed=5",
+      "+test=answers +seed=6",
+      "+test=invalidate +seed=7",
+      "+test=resets +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=faults +seed=10",
+      "+test=mixed +seed=11",
+      "+test=caches +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

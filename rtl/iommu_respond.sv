@@ -41,7 +41,8 @@ module iommu_respond (
   logic [QUEUE-1:0] queue_drain;
   logic [62:0]      queue_word [QUEUE];
   logic [62:0]      push_word;
-  logic [62:0]      head_word;
+  logic [59:0]      head_payload;
+  logic [2:0]       head_status;
   logic             head_drain;
   logic             pop;
   logic             head_free;
@@ -143,10 +144,23 @@ module iommu_respond (
 
   always_ff @(posedge clk) begin
     if (head_from_queue) begin
-      head_word <= queue_word[queue_read];
+      head_payload <= queue_word[queue_read][59:0];
     end
     else if (head_from_push) begin
-      head_word <= push_word;
+      head_payload <= push_word[59:0];
+    end
+  end
+
+  // Reset the status field, so rsp_status is known from the first edge of reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_status <= '0;
+    end
+    else if (head_from_queue) begin
+      head_status <= queue_word[queue_read][62:60];
+    end
+    else if (head_from_push) begin
+      head_status <= push_word[62:60];
     end
   end
 
@@ -168,9 +182,9 @@ module iommu_respond (
     end
   end
 
-  assign rsp_addr   = head_word[51:0];
-  assign rsp_tag    = head_word[59:52];
-  assign rsp_status = head_word[62:60];
+  assign rsp_addr   = head_payload[51:0];
+  assign rsp_tag    = head_payload[59:52];
+  assign rsp_status = head_status;
 
   assign drain_pending = (rsp_valid & head_drain) | |(queue_valid & queue_drain);
 

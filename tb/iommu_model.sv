@@ -166,7 +166,7 @@ package iommu_model;
       routing_history[index].push_back(record);
   endfunction
 
-  // Close the newest record of an entry: it took effect at finish_edge, or never
+  // Close the newest record of an entry
   function automatic void table_write_end(input bit descriptor_table, input int index,
                                           input bit accepted, input longint finish_edge);
     int last;
@@ -234,7 +234,7 @@ package iommu_model;
     return memory_words.exists(word) ? memory_words[word] : 64'h0;
   endfunction
 
-  // Change a word in traffic: the old value stays visible to the checks
+  // Change a word in traffic, keeping the old value visible to the checks
   function automatic void memory_change(input logic [51:0] address, input logic [63:0] value);
     memory_change_t change;
     change.word      = longint'(address >> 3);
@@ -329,7 +329,7 @@ package iommu_model;
     end
   endfunction
 
-  // Rules 2 to 7 for one descriptor: 1 when they decide the outcome
+  // Apply rules 2 to 7, returning 1 when they decide
   function automatic bit rules_decide(input request_t request, input descriptor_t descriptor,
                                       output logic [2:0] status, output logic [51:0] address);
     logic [12:0] extent;
@@ -406,7 +406,7 @@ package iommu_model;
     end
   endfunction
 
-  // Judge one response against every outcome the specification allows
+  // Judge one response against every allowed outcome
   function automatic bit response_allowed(input request_t request, input longint request_edge,
                                           input longint response_edge, input logic [51:0] address,
                                           input logic [2:0] status, output string expected);
@@ -475,7 +475,7 @@ package iommu_model;
     rules_translate(request, results[0], status, address);
   endfunction
 
-  // Invalidations: register on their B response, apply when INV_BUSY reads 0
+  // Register an invalidation at its B response
   function automatic void invalidation_started(input bit by_page, input int endpoint, input logic [43:0] page,
                                                input int version, input int descriptor_index);
     invalidation_t invalidation;
@@ -488,6 +488,7 @@ package iommu_model;
     invalidations_open.push_back(invalidation);
   endfunction
 
+  // Apply the invalidations when INV_BUSY reads 0
   function automatic void invalidations_clean(input longint read_address_edge);
     invalidation_t   kept[$];
     longint unsigned key;

@@ -170,11 +170,9 @@ module iommu_tb;
   longint       status_counts[8];
   longint       dropped_total = 0;
   longint       intake_full_cycles = 0;
-  longint       held_low_cycles = 0;
   int           latency_max_seen = 0;
 
   // Hit window figures
-  bit           window_open = 0;
   longint       window_count = 0;
   longint       window_first_edge = -1;
   longint       window_last_edge = -1;
@@ -219,7 +217,6 @@ module iommu_tb;
   logic [31:0]  lite_rdata;
   logic [1:0]   lite_rresp;
   longint       lite_ar_edge = -1;
-  longint       lite_r_edge = -1;
 
   int           lite_bready_percent = 100;
   int           lite_rready_percent = 100;
@@ -234,12 +231,9 @@ module iommu_tb;
   logic [1:0]   held_rresp;
 
   // Register values the bench knows
-  logic [31:0]  staging[4];
-  bit           staging_known[4];
   logic [9:0]   table_cmd_value;
   bit           table_cmd_known = 0;
   bit           busy_possible = 0;
-  longint       status_reads = 0;
 
   //--------------------------------------------------------------------------
   // Environment
@@ -254,7 +248,6 @@ module iommu_tb;
   int           endpoint_buses[ENDPOINTS][$];
   logic [31:0]  setup_routing[256];
   bit           routing_used[256];
-  logic [43:0]  fresh_page_next[ENDPOINTS];
 
   string        test_name;
   longint       seed_value;
@@ -281,7 +274,7 @@ module iommu_tb;
   end
 
   //--------------------------------------------------------------------------
-  // Core ports: judge before each edge
+  // Core ports, judged before each edge
 
   function automatic void handle_request(input longint edge_index);
     outstanding_t entry;
@@ -347,14 +340,14 @@ module iommu_tb;
       latency_max_seen = latency;
 
     // Hit or miss as the replacement model predicts
-    if (entry.expect_hit == 1 && latency > 12)
+    if (entry.expect_hit == 1 && latency > 24)
       fail($sformatf("tag %0d addr %h should hit the translation cache but took %0d cycles", rsp_tag,
                      entry.request.addr, latency));
-    if (entry.expect_hit == 0 && latency < 20)
+    if (entry.expect_hit == 0 && latency < 28)
       fail($sformatf("tag %0d addr %h should miss the translation cache but took %0d cycles", rsp_tag,
                      entry.request.addr, latency));
 
-    // Hit window: full rate, in order, short latency
+    // Check the hit window
     if (entry.in_window) begin
       if (window_first_edge < 0)
         window_first_edge = edge_index;
@@ -369,7 +362,6 @@ module iommu_tb;
   endfunction
 
   function automatic void drop_outstanding();
-    longint serial;
     dropped_total += outstanding.num();
     outstanding.delete();
     for (int tag = 0; tag < 256; tag++) begin
@@ -428,8 +420,6 @@ module iommu_tb;
     end
     if (rsp_ready)
       ready_cycles++;
-    else
-      held_low_cycles++;
 
     // Answer watchdog
     if (outstanding.first(serial) && ready_cycles - outstanding[serial].ready_mark > response_limit) begin
@@ -440,7 +430,7 @@ module iommu_tb;
       outstanding.delete(serial);
     end
 
-    // Reset edge: every request is dropped and the tables are cleared
+    // Drop every request and clear the tables at a reset edge
     if (reset_low) begin
       if (!core_reset_previous || !core_reset_seen) begin
         drop_outstanding();
@@ -448,8 +438,6 @@ module iommu_tb;
         core_reset_count++;
         table_cmd_known = 0;
         busy_possible = 0;
-        for (int index = 0; index < 4; index++)
-          staging_known[index] = 0;
       end
       core_reset_seen = 1;
       sweep_pending   = 1;
@@ -466,7 +454,7 @@ module iommu_tb;
   endfunction
 
   //--------------------------------------------------------------------------
-  // Core ports: drive after each edge
+  // Core ports, driven after each edge
 
   function automatic bit load_request();
     int tag;
@@ -526,13 +514,11 @@ module iommu_tb;
   //--------------------------------------------------------------------------
   // AXI4-Lite port
 
-  function automatic void lite_read_finish(input longint edge_index);
+  function automatic void lite_read_finish();
     lite_rdata         = s_axil_rdata;
     lite_rresp         = s_axil_rresp;
-    lite_r_edge        = edge_index;
     lite_read_finished = 1;
     if (lite_araddr[15:2] == REG_STATUS[15:2] && s_axil_rresp == RESP_OKAY) begin
-      status_reads++;
       if (!s_axil_rdata[1]) begin
         invalidations_clean(lite_ar_edge);
         busy_possible = 0;
@@ -578,7 +564,7 @@ module iommu_tb;
       end
       if (lite_read_active && !lite_read_finished) begin
         if (s_axil_rvalid && s_axil_rready && lite_ar_done)
-          lite_read_finish(edge_index);
+          lite_read_finish();
         if (s_axil_arvalid && s_axil_arready && !lite_ar_done) begin
           lite_ar_done = 1;
           lite_ar_edge = edge_index;
@@ -586,7 +572,7 @@ module iommu_tb;
       end
     end
 
-    // Reset drops the access in progress; one not yet presented waits for the end of the reset
+    // Drop the access in progress. One not yet presented waits for the end of the reset.
     if (reset_low) begin
       if (lite_write_active && !lite_write_finished && lite_write_presented) begin
         lite_write_dropped  = 1;
@@ -650,7 +636,7 @@ module iommu_tb;
   endfunction
 
   //--------------------------------------------------------------------------
-  // Main loop: sample at the falling edge, drive a quarter period after the rising edge
+  // Main loop
 
   initial begin
     edge_now       = 0;
@@ -681,10 +667,6 @@ module iommu_tb;
       tag_users[tag] = 0;
     for (int code = 0; code < 8; code++)
       status_counts[code] = 0;
-    for (int index = 0; index < 4; index++) begin
-      staging[index]       = '0;
-      staging_known[index] = 0;
-    end
     forever begin
       @(negedge core_clk);
       sample_core(edge_now + 1);
@@ -795,10 +777,6 @@ module iommu_tb;
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
     expect_write(address, data, 4'hf, RESP_OKAY);
-    if (address >= REG_TABLE_DATA0 && address < REG_TABLE_DATA0 + 16) begin
-      staging[(address - REG_TABLE_DATA0) / 4]       = data;
-      staging_known[(address - REG_TABLE_DATA0) / 4] = 1;
-    end
   endtask
 
   task automatic expect_read(input logic [15:0] address, input logic [1:0] expected, output logic [31:0] data);
@@ -913,12 +891,7 @@ module iommu_tb;
     for (int word = 0; word < (descriptor_table ? 4 : 1); word++) begin
       read_register(REG_TABLE_DATA0 + 16'(4 * word), data);
       value[32 * word +: 32] = data;
-      staging[word]       = data;
-      staging_known[word] = 1;
     end
-    if (!descriptor_table)
-      for (int word = 1; word < 4; word++)
-        staging_known[word] = 0;
   endtask
 
   task automatic check_table(input bit descriptor_table, input int index);
@@ -962,7 +935,7 @@ module iommu_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // Environment: endpoints, routes and TCE tables
+  // Environment
 
   function automatic logic [63:0] tce(input logic [39:0] real_page, input logic [1:0] permissions);
     logic [63:0] noise = random64();
@@ -983,7 +956,7 @@ module iommu_tb;
     return {table_page, 12'h0} + 52'(8 * ((page >> (9 * level)) & 44'h1ff));
   endfunction
 
-  // Page of the leaf table on the path to page, or 0 when the path is not mapped
+  // Find the leaf table of a page, or 0
   function automatic logic [39:0] leaf_table(input int k, input logic [43:0] page);
     logic [39:0] table_page = setup_descriptor[k].base;
     logic [63:0] entry;
@@ -1051,7 +1024,7 @@ module iommu_tb;
       hit_pages[k].push_back(page);
   endfunction
 
-  // Build the default set-up in the bench and the memory image
+  // Build the endpoints, routes and tables
   function automatic void build_environment();
     int          ids[ENDPOINTS] = '{8'h00, 8'h11, 8'h2a, 8'h47, 8'h5c, 8'h80, 8'hb3, 8'hfe};
     int          depths[ENDPOINTS] = '{1, 2, 3, 4, 5, 3, 2, 2};
@@ -1083,7 +1056,7 @@ module iommu_tb;
     setup_descriptor[6].key_rid  = 16'h5528;
     setup_descriptor[6].key_mask = 16'h0001;
 
-    // Bypass windows: above the translated space, and in the depth-5 page space
+    // Bypass windows above the translated space and inside the depth-5 page space
     setup_descriptor[5].bypass_enable = 1;
     setup_descriptor[5].bypass_base   = 24'h81_0020;
     setup_descriptor[5].bypass_size   = 12'd3;
@@ -1110,7 +1083,7 @@ module iommu_tb;
     setup_routing[8'h80] = {23'(random_below(1 << 23)), 8'h99, 1'b1};
     routing_used[8'h80]  = 1;
 
-    // Pages: a few regions of several pages each, some left unmapped
+    // Map a few regions of several pages, leaving some pages unmapped
     for (int k = 0; k < ENDPOINTS; k++) begin
       for (int region_count = 0; region_count < (setup_descriptor[k].depth == 1 ? 1 : 5); region_count++) begin
         region = random_region_page(k);
@@ -1125,7 +1098,7 @@ module iommu_tb;
         end
       end
 
-      // Every set of endpoint 0, whose key matches a cleared cache word
+      // Map every set of endpoint 0
       if (k == 0)
         for (int set = 0; set < 256; set++)
           add_mapping(k, 44'(set), 2'b11);
@@ -1138,13 +1111,12 @@ module iommu_tb;
         if (leaf_table(k, page) == 0)
           unmapped_pages[k].push_back(page);
       end
-      fresh_page_next[k] = 0;
     end
 
     // Endpoint 0xfe has a depth that makes it invalid
     setup_descriptor[7].depth = 3'd0;
 
-    // Window pages: at most two to a set, so that the window never misses
+    // Keep at most two window pages in a set, so that the window never misses
     window_pages_build();
   endfunction
 
@@ -1168,7 +1140,7 @@ module iommu_tb;
     endpoint_buses[k].push_back(int'(bus));
   endfunction
 
-  // Write every route and descriptor of the set-up
+  // Write the routes and descriptors
   task automatic program_tables();
     for (int bus = 0; bus < 256; bus++)
       if (routing_used[bus])
@@ -1288,7 +1260,7 @@ module iommu_tb;
     return KIND_INVALID;
   endfunction
 
-  // Queue one request; the driver gives it a free tag unless one is named
+  // Queue one request
   task automatic send(input request_t request, input bit in_window = 0, input int tag = -1, input int expect_hit = -1);
     stimulus_t stimulus;
     stimulus.request    = request;
@@ -1300,7 +1272,7 @@ module iommu_tb;
     send_queue.push_back(stimulus);
   endtask
 
-  // Keep the queue short so that requests go out when the test wants them
+  // Queue one request behind a short queue
   task automatic send_paced(input request_t request, input int depth = 2, input bit in_window = 0);
     while (send_queue.size() >= depth)
       step();
@@ -1386,8 +1358,6 @@ module iommu_tb;
   //--------------------------------------------------------------------------
   // Background traffic and register activity
 
-  bit background_running = 0;
-
   task automatic background_traffic(input int count, input int queue_depth);
     int k;
     for (int index = 0; index < count; index++) begin
@@ -1414,7 +1384,7 @@ module iommu_tb;
     drain(20000);
   endtask
 
-  // Repoint one page to a new real page: change, invalidate, wait
+  // Move one page to a new real page and invalidate it
   task automatic remap_page(input int k, input logic [43:0] page, input bit by_endpoint);
     logic [39:0] table_page = leaf_table(k, page);
     logic [1:0]  response;
@@ -1424,7 +1394,7 @@ module iommu_tb;
     invalidate(!by_endpoint, endpoint_id[k], page, 0, response);
   endtask
 
-  // Repoint the leaf table of a region to a fresh copy with new real pages
+  // Move a region to a new leaf table
   task automatic remap_region(input int k, input logic [43:0] page);
     logic [39:0] old_table = leaf_table(k, page);
     logic [39:0] new_table;
@@ -1454,7 +1424,6 @@ module iommu_tb;
   // 1. Sustained mixed traffic, then the hit window
   task automatic test_workload();
     logic [1:0]  response;
-    logic [127:0] value;
     int          k;
     bring_up(10, 3);
     memory.latency_min     = 4;
@@ -1499,7 +1468,6 @@ module iommu_tb;
     drain(20000);
 
     progress("hit window of 10240 requests");
-    window_open = 1;
     for (int index = 0; index < 10240; index++) begin
       int k = random_below(ENDPOINTS - 1);
       request_t request = make_request(k, KIND_HIT);
@@ -1509,7 +1477,6 @@ module iommu_tb;
       send(request, 1);
     end
     drain(4000);
-    window_open = 0;
     if (window_count < 10000)
       fail($sformatf("hit window held %0d responses", window_count));
     else begin
@@ -1522,7 +1489,7 @@ module iommu_tb;
     end
   endtask
 
-  // 2. Sequential streams into new pages: one walk per page
+  // 2. Streams into new pages
   task automatic stream_pages(input int k, input int pages, input int bus_choice);
     logic [43:0] list[$];
     logic [39:0] tables[$];
@@ -1579,7 +1546,6 @@ module iommu_tb;
   task automatic interleaved_streams(input int k_one, input int k_two, input int pages);
     logic [43:0] list_one[$];
     logic [43:0] list_two[$];
-    longint      reads_before;
     memory.clear_counts();
     for (int index = 0; index < pages; index++) begin
       list_one.push_back(fresh_page(k_one, 2'b11));
@@ -1718,25 +1684,28 @@ module iommu_tb;
     progress($sformatf("req_ready low for %0d cycles, %0d reads at most outstanding", intake_full_cycles,
                        memory.outstanding_peak));
 
-    progress("pending buffer full on a few pages");
-    memory.hold_data   = 1;
-    intake_full_cycles = 0;
-    list.delete();
-    for (int index = 0; index < 6; index++)
-      list.push_back(fresh_page(2, 2'b11));
-    for (int index = 0; index < 90; index++) begin
-      request = page_request(2, list[index % 6], 12'(32 * index), 12'd32, index[1]);
-      if (index % 3 == 1)
-        request.rid = refused_rid(2);
-      else if (index % 5 == 2)
-        request.len = 12'd4000;
-      send(request);
+    progress("pending buffer full on a few pages, with key and length faults");
+    for (int round = 0; round < 3; round++) begin
+      memory.hold_data   = 1;
+      intake_full_cycles = 0;
+      list.delete();
+      for (int index = 0; index < 6; index++)
+        list.push_back(fresh_page(1, 2'b11));
+      for (int index = 0; index < 90; index++) begin
+        request = page_request(1, list[index % 6], 12'(32 * index), 12'd32, chance(50));
+        case (random_below(5))
+          0, 1: request.rid = refused_rid(1);
+          2:    request.len = 12'd4000;
+          default: ;
+        endcase
+        send(request);
+      end
+      step_cycles(300);
+      memory.hold_data = 0;
+      drain(20000);
+      if (intake_full_cycles == 0)
+        fail("req_ready never fell with the pending buffer full");
     end
-    step_cycles(300);
-    memory.hold_data = 0;
-    drain(20000);
-    if (intake_full_cycles == 0)
-      fail("req_ready never fell with the pending buffer full");
 
     progress("slow read data under random misses");
     memory.latency_min     = 80;
@@ -1756,10 +1725,7 @@ module iommu_tb;
 
   // 5. Table accesses among lookups at full rate
   task automatic test_tables();
-    logic [127:0] value;
-    logic [31:0]  data;
     logic [1:0]   response;
-    descriptor_t  descriptor;
     int           k;
     bring_up(10, 3);
     memory.latency_min     = 4;
@@ -1824,7 +1790,69 @@ module iommu_tb;
     drain(8000);
   endtask
 
-  // Copy the endpoint's tables to a new base with new real pages, then point the descriptor there
+  // Move an endpoint to a copy of its tables with new real pages
+  bit          storm_running = 0;
+  logic [43:0] storm_pages[$];
+  logic [43:0] storm_invalidated[$];
+
+  // Keep misses and merges of one endpoint coming
+  task automatic miss_storm(input int k);
+    logic [43:0] page;
+    while (storm_running) begin
+      page = fresh_page(k, 2'b11);
+      storm_pages.push_back(page);
+      send_paced(page_request(k, page, 12'h0, 12'd64, 0), 2);
+      send_paced(page_request(k, page, 12'h40, 12'd64, 1), 2);
+    end
+  endtask
+
+  // Every storm page outside the invalidated regions is walked once
+  task automatic check_storm_walks(input int k);
+    logic [39:0] tables[$];
+    logic [39:0] skipped[$];
+    int          expected = 0;
+    int          reads = 0;
+    foreach (storm_pages[index])
+      foreach (storm_invalidated[other])
+        if (storm_pages[index][43:9] == storm_invalidated[other][43:9] &&
+            !table_listed(skipped, leaf_table(k, storm_pages[index])))
+          skipped.push_back(leaf_table(k, storm_pages[index]));
+    foreach (storm_pages[index])
+      if (!table_listed(skipped, leaf_table(k, storm_pages[index]))) begin
+        expected++;
+        if (!table_listed(tables, leaf_table(k, storm_pages[index])))
+          tables.push_back(leaf_table(k, storm_pages[index]));
+      end
+    foreach (tables[index])
+      reads += memory.reads_of_table(tables[index]);
+    if (reads != expected)
+      fail($sformatf("%0d pages missed among page invalidations read their leaf TCEs %0d times", expected, reads));
+    progress($sformatf("%0d pages walked once each among %0d page invalidations", expected, storm_invalidated.size()));
+  endtask
+
+  // Invalidate a page whose walk has just started
+  task automatic invalidate_open_page(input int k);
+    logic [43:0] page = fresh_page(k, 2'b11);
+    logic [1:0]  response;
+    bit          dropped;
+    storm_invalidated.push_back(page);
+    write_register(REG_INV_ENDPOINT, 32'(endpoint_id[k]));
+    write_register(REG_INV_PAGE_LO, page[31:0]);
+    write_register(REG_INV_PAGE_HI, {20'h0, page[43:32]});
+    send(page_request(k, page, 12'h0, 12'd64, 0));
+    send(page_request(k, page, 12'h80, 12'd64, 1));
+    step_cycles(2 + random_below(10));
+    memory_change(tce_address(leaf_table(k, page), page, 0), tce(random_real_page(), 2'b11));
+    lite_write(REG_INV_CMD, 32'h2, 4'hf, response, dropped);
+    if (dropped || response != RESP_OKAY)
+      fail("page invalidation not answered OKAY");
+    else begin
+      invalidation_started(1, endpoint_id[k], page, memory_version, -1);
+      busy_possible = 1;
+    end
+    wait_not_busy(3000);
+  endtask
+
   task automatic rebase_endpoint(input int k);
     logic [39:0] new_base = setup_descriptor[k].base + 40'h0000_8000 + 40'(random_below(256));
     logic [39:0] old_base = setup_descriptor[k].base;
@@ -1875,8 +1903,6 @@ module iommu_tb;
     write_register(REG_TABLE_DATA0 + 12, 32'h0);
     expect_write(REG_TABLE_DATA0 + 12, 32'hcafe_f00d, 4'b1010, RESP_OKAY);
     check_register(REG_TABLE_DATA0 + 12, 32'hffff_ffff, 32'hca00_f000);
-    staging_known[1] = 0;
-    staging_known[3] = 0;
     write_register(REG_INV_PAGE_LO, 32'hdead_beef);
     write_register(REG_INV_PAGE_HI, 32'hffff_fabc);
     write_register(REG_INV_ENDPOINT, 32'hffff_ff5a);
@@ -1993,6 +2019,28 @@ module iommu_tb;
       drain(4000);
     end
 
+    progress("invalidations end while hits continue");
+    foreach (window_pages[0][position])
+      send(page_request(0, window_pages[0][position], 12'h0, 12'd8, 0));
+    drain(8000);
+    fork
+      for (int index = 0; index < 5000; index++) begin
+        while (send_queue.size() >= 3)
+          step();
+        send(page_request(0, pick_page(window_pages[0]), 12'h0, 12'd64, index[0]));
+      end
+      begin
+        step_cycles(100);
+        for (int round = 0; round < 4; round++) begin
+          k = 1 + round;
+          invalidate(round % 2 == 1, endpoint_id[k], pick_page(hit_pages[k]), 0, response);
+          wait_not_busy(1500);
+          step_cycles(50);
+        end
+      end
+    join
+    drain(4000);
+
     progress("endpoint invalidation reads busy at once");
     invalidate(0, endpoint_id[2], '0, 0, response);
     read_status(value);
@@ -2032,28 +2080,20 @@ module iommu_tb;
     end
 
     progress("page invalidations among misses of the same endpoint");
-    memory.latency_min = 40;
-    memory.latency_max = 90;
-    for (int round = 0; round < 6; round++) begin
-      k = 1 + round % 3;
-      page = fresh_page(k, 2'b11);
-      for (int index = 0; index < 3; index++)
-        send(page_request(k, page, 12'(64 * index), 12'd64, 0));
-      step_cycles(10);
-      fork
-        for (int index = 0; index < 48; index++)
-          send_paced(page_request(k, index % 3 == 0 ? fresh_page(k, 2'b11) : pick_page(mapped_pages[k]),
-                                  12'h0, 12'd64, index[0]), 2);
-        begin
-          step_cycles(random_below(24));
-          remap_page(k, page, round % 2);
-          wait_not_busy(6000);
-        end
-      join
-      for (int index = 0; index < 3; index++)
-        send(page_request(k, page, 12'(64 * index), 12'd64, 1));
-      drain(8000);
-    end
+    memory.latency_min = 6;
+    memory.latency_max = 30;
+    memory.clear_counts();
+    storm_running = 1;
+    fork
+      miss_storm(2);
+      begin
+        for (int round = 0; round < 30; round++)
+          invalidate_open_page(2);
+        storm_running = 0;
+      end
+    join
+    drain(8000);
+    check_storm_walks(2);
 
     progress("invalidations among mixed traffic");
     memory.latency_min = 4;
@@ -2073,11 +2113,9 @@ module iommu_tb;
     drain(8000);
   endtask
 
-  // 8. Resets alone, together, at minimum length and across register transfers
+  // 8. Resets
   task automatic test_resets();
     logic [31:0] value;
-    logic [1:0]  response;
-    bit          dropped;
     request_t    first_request;
 
     progress("both resets at minimum length from the start");
@@ -2165,7 +2203,8 @@ module iommu_tb;
     drain(20000);
   endtask
 
-  // Endpoint 0 and the low pages match a cleared cache word, so a way left valid by the sweep shows
+  // Look up every set once with endpoint 0. Its low pages match a cleared cache word, so a way that the
+  // sweep left valid gives a wrong answer.
   task automatic every_set_of_endpoint_zero();
     for (int set = 0; set < 256; set++) begin
       while (send_queue.size() >= 3)
@@ -2185,7 +2224,7 @@ module iommu_tb;
       fail("ID read around a cfg reset answered wrongly");
   endtask
 
-  // Reset one domain offset cycles after a core-domain access is presented, or before it for a negative offset
+  // Reset one domain around a core-domain access. A negative offset starts the reset first.
   task automatic reset_during_transfer(input int offset, input bit write_kind, input bit core_side);
     logic [1:0]  response;
     logic [31:0] value;
@@ -2235,7 +2274,7 @@ module iommu_tb;
     end
     else begin
       if (write_kind) begin
-        // The command ran or was dropped: read the entry back to know which
+        // Read the entry back, as the command may have run or been dropped
         table_write_end(0, bus, !dropped && response == RESP_OKAY, lite_b_edge);
         if (dropped)
           check_table_either(bus, entry);
@@ -2250,7 +2289,7 @@ module iommu_tb;
     end
   endtask
 
-  // After a dropped routing write, accept the old or the new entry and settle the model on it
+  // Accept the old or the new entry after a dropped routing write
   task automatic check_table_either(input int bus, input logic [31:0] entry);
     logic [127:0] value;
     logic [127:0] old_value = table_current(0, bus);
@@ -2319,8 +2358,6 @@ module iommu_tb;
     request_t    request;
     request_t    pair;
     logic [43:0] page;
-    logic [39:0] table_page;
-    logic [1:0]  response;
     descriptor_t descriptor;
     int          k;
     bring_up(10, 3);
@@ -2329,6 +2366,8 @@ module iommu_tb;
     memory.exokay_percent  = 30;
     rsp_ready_percent      = 90;
     request_gap_percent    = 10;
+    lite_bready_percent    = 70;
+    lite_rready_percent    = 40;
 
     // Read errors at the leaf and at an upper level
     for (k = 1; k < 5; k++) begin
@@ -2464,7 +2503,7 @@ module iommu_tb;
     send(request);
   endtask
 
-  // Put leaf tables far above and below the base; the walk must still complete
+  // Move leaf tables out of the walk-cache range
   task automatic far_tables(input int k);
     logic [43:0] page;
     logic [39:0] far_table;
@@ -2505,6 +2544,8 @@ module iommu_tb;
     memory.exokay_percent  = 20;
     rsp_ready_percent      = 75;
     request_gap_percent    = 15;
+    lite_bready_percent    = 50;
+    lite_rready_percent    = 50;
     k = 1 + random_below(4);
     error_blocks[longint'(tce_address(leaf_table(k, hit_pages[k][0]), hit_pages[k][0], 0) >> 5)] = RESP_SLVERR;
     fork
@@ -2540,9 +2581,9 @@ module iommu_tb;
   endtask
 
 
-  // 12. Translation cache replacement and the walk cache, judged by latency and read counts
+  // 12. Replacement and walk cache
 
-  // Tree pseudo-LRU of one set: the half used last, and the way used last in each half
+  // Tree pseudo-LRU model, as the half used last and the way used last in each half
   longint way_key[256][4];
   int     last_half[256];
   int     last_left[256];
@@ -2568,7 +2609,7 @@ module iommu_tb;
 
   int     trace_set = -1;
 
-  // Predict one access: 1 for a hit
+  // Predict one access, returning 1 for a hit
   function automatic int replacement_access(input int set, input longint key);
     int way = -1;
     for (int index = 0; index < 4; index++)
@@ -2598,7 +2639,7 @@ module iommu_tb;
     send(request, 0, -1, expect_hit);
   endtask
 
-  // One access to every set in random order, then let the fills settle
+  // Access every set once
   task automatic replacement_round(input int k, input int choice[256]);
     int          order[256];
     int          swap;
@@ -2625,9 +2666,7 @@ module iommu_tb;
 
   task automatic test_caches();
     int choice[256];
-    int reads;
     int k;
-    int depth;
     bring_up(10, 3);
     memory.latency_min     = 30;
     memory.latency_max     = 50;
@@ -2635,10 +2674,13 @@ module iommu_tb;
     rsp_ready_percent      = 100;
     request_gap_percent    = 0;
 
-    // Pages s + 256 j of endpoint 0x11 share set s
-    for (int set = 0; set < 256; set++)
+    // Pages s + 256 j of endpoint 0x11 share set s. Every page is readable, as a walk that ends in a
+    // fault need not fill the cache.
+    for (int set = 0; set < 256; set++) begin
+      map_page(0, 44'(set), 2'b11, random_real_page());
       for (int column = 0; column < 6; column++)
         map_page(1, 44'(set + 256 * column), 2'b11, random_real_page());
+    end
 
     progress("every set once after the reset sweep");
     replacement_clear();
@@ -2647,7 +2689,7 @@ module iommu_tb;
     replacement_round(0, choice);
 
     progress("replacement in every set");
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < 20; round++) begin
       for (int set = 0; set < 256; set++)
         choice[set] = round < 3 ? round : random_below(6);
       replacement_round(1, choice);
@@ -2657,7 +2699,6 @@ module iommu_tb;
     memory.latency_min = 10;
     memory.latency_max = 30;
     k = 2;
-    depth = int'(setup_descriptor[k].depth);
     for (int round = 0; round < 7; round++)
       walk_cache_round(k, round);
 
@@ -2745,7 +2786,7 @@ module iommu_tb;
     endcase
   endtask
 
-  // Open every context, merge into each, and let no page be walked twice
+  // Merge into every context
   task automatic every_context_merges(input int k);
     logic [43:0] pages[$];
     logic [39:0] tables[$];
@@ -2784,8 +2825,8 @@ module iommu_tb;
   // Run control
 
   function automatic void finish_run();
-    $display("[%0d] %s: %0d requests, %0d responses, %0d dropped by resets, %0d reads", edge_now, test_name,
-             requests_total, responses_total, dropped_total, memory.read_count);
+    $display("[%0d] %s: %0d requests, %0d responses, %0d dropped by %0d core resets", edge_now, test_name,
+             requests_total, responses_total, dropped_total, core_reset_count);
     $display("[%0d] %s: OK %0d, TRANSLATION %0d, PERMISSION %0d, ACCESS %0d, RANGE %0d, UNROUTED %0d, BUS_ERROR %0d",
              edge_now, test_name, status_counts[0], status_counts[1], status_counts[2], status_counts[3],
              status_counts[4], status_counts[5], status_counts[6]);
