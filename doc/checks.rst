@@ -110,3 +110,109 @@ Each test was seen to fail once. The bad inputs were copies of a small placed da
      - no scan_in port reaches a scan flop
 
 A missing database also failed the run, with the message that it cannot run. The macro row case failed the keep-out test as well, because the moved macros landed on placed cells.
+
+Scan shift and cell targets
+---------------------------
+
+The block has 16 scan chains of SDFH flip-flops, which the flow stitches after global placement. Each clock domain has chains of its own. SDFH has only an inverted output, so every flip-flop inverts the data that it shifts. In shift mode (``test_mode`` and ``scan_en`` at 1) both domains are clocked from ``scan_clk`` through the two clock multiplexers, and ``scan_en`` holds every clock gate open. Two scripts check a flow database against this and against the cell targets of the Autunite-IOMMU specification that sign-off does not measure. Run them from the project's root on any database whose chains are stitched:
+
+.. code-block:: sh
+
+   make scan-sim DB=build/flow/5_place.odb
+   make check-cells DB=build/flow/5_place.odb
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``tests/scan/run.sh`` writes the netlist of the database with OpenROAD, without power pins. It also walks each chain in the database from ``scan_in[i]`` through buffers, inverters and scan flip-flops to ``scan_out[i]``, which gives the chain's length and its inversions (one for each flip-flop and one for each inverter). The cell models are built at run time with Yosys from the kit's typical Liberty files of all three flavours, because the kit's Verilog models cover RVT only. Yosys leaves out the ICG cells, so the script writes their model, an enable latch that is open while CLK is low. The macros use the models in ``tb/models``. Verilator builds the testbench with 4 threads. The work files are kept in ``build/scan/sim``, and you can move them with ``SCAN_WORK``.
+
+The testbench holds ``core_clk`` and ``cfg_clk`` at 0, sets ``test_mode`` and ``scan_en`` to 1 and runs ``scan_clk`` at 10 ns. Each chain gets a pseudo-random bit stream of its own, so that a link crossed into another chain cannot match. The stream runs for 2B + 64 cycles, where B is twice the longest traced chain plus 64 (2,968 cycles for chains of 694). The testbench records every ``scan_out`` bit, finds the length and polarity at which each output repeats its input, and compares every bit that came out. A chain passes when all its bits match and its length and polarity equal those of the walk.
+
+The script prints the walk and the result for each chain and ends with ``scan: PASS`` or ``scan: FAIL``. It exits with 1 if a chain fails in simulation, if the walk finds a chain that stops, forks, ends on another port or mixes ``core_clk`` and ``cfg_clk`` flip-flops, or if a scan flip-flop is on no chain. It also exits with 1 when a step cannot run, for example when the database, a cell model or a test port is missing.
+
+The placed database of the current flow (``make scan-sim DB=build/flow/5_place.odb``) passed in 78 s, of which the Verilator build took 75 s and the shift 0.2 s. The run needed about 1 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Inversions
+     - Bits checked
+   * - 0, 3, 6, 9, 12
+     - ``core_clk``
+     - 693
+     - 693
+     - 2,275
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``core_clk``
+     - 694
+     - 694
+     - 2,274
+   * - 15
+     - ``cfg_clk``
+     - 103
+     - 103
+     - 2,865
+
+Note that the shift time is set by the 694-flop chains, because ``cfg_clk`` holds only 103 flip-flops and gets one chain.
+
+Cell check
+~~~~~~~~~~
+
+``checks/check_cells.py`` reads the database, under ``openroad -python`` when the Python in use has no ``odb`` module. It takes the planned size from the Size section of the Autunite-IOMMU specification, as the last figure given there as "about N instances". Standard cells are counted without macros, taps, fillers and decaps (the WELLTAP, SPACER and ENDCAP classes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Rule
+   * - size
+     - The placed standard cells exceed the planned size by at most 10% (61,600 for 56,000). A standard cell that is not placed fails the test as well.
+   * - threshold voltage
+     - Cells whose master ends in ``_SL`` are at most 25% of the standard cells. The LVT and RVT shares are printed for information.
+   * - scan flops
+     - Every flip-flop and latch is a scan flip-flop (it has SI and SE), and every scan flip-flop is reached from a ``scan_in`` port through SI pins and buffers. The specification names no flip-flop that may stay out of the chains.
+
+The script prints one line for each test with ``ok`` or ``FAIL`` and ends with ``N passed, N failed``. It exits with 1 if a test fails or if it cannot run, for example without a database or without a planned size.
+
+On the same placed database it counted 53,520 placed standard cells (4.4% under the plan), 2.1% SLVT, 97.3% LVT and 0.5% RVT cells, and 10,508 scan flip-flops, all on chains.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Each check was seen to fail once on a copy of the placed database that was edited with odb. The unedited copy passed both scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Reported
+   * - scan-sim
+     - SI of the 301st flip-flop of chain 3 disconnected
+     - The walk stops after 300 flops and 393 flops are on no chain. The output of chain 3 matches no length.
+   * - scan-sim
+     - SI of the 401st flip-flop swapped between chains 1 and 2, which have the same length
+     - Chains 1 and 2 end on each other's port, and neither output matches any length.
+   * - scan-sim
+     - SE of one flip-flop of chain 9 disconnected
+     - The walk passes. In simulation 1,084 of 2,275 bits miss and the output matches no length.
+   * - scan-sim
+     - An inverter added in front of an SI of chain 4, with the expected inversions set back to 694 by hand
+     - All 2,274 bits miss, and the output matches 694 flops with an odd number of inversions. With the walk's count of 695 the same copy passed.
+   * - scan-sim
+     - A ``core_clk`` flip-flop of chain 14 and a ``cfg_clk`` flip-flop of chain 15 exchanged in place
+     - Both chains are clocked by ``cfg_clk`` and ``core_clk``. The shift itself passes, because ``scan_clk`` clocks both domains.
+   * - check-cells size
+     - 8,000 placed and one unplaced inverter added
+     - 61,784 placed standard cells, over 61,600, and one cell not placed
+   * - check-cells threshold voltage
+     - 15,000 LVT cells swapped to their SLVT twins
+     - SLVT share 30.0% is over 25%
+   * - check-cells scan flops
+     - A DFFHQNx1 added, and the SI of a flip-flop near the end of chain 12 disconnected
+     - One flip-flop without scan, and 3 scan flops on no chain
+
+A missing database failed both scripts, and a specification without a planned size failed the cell check.

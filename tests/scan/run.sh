@@ -32,6 +32,10 @@ grep -vE '^ [A-Za-z0-9_]+ [^ ]+ +\(\);$' "$work/iommu_netlist.v" > "$work/iommu.
 liberty_dir=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 liberty=$(ls "$liberty_dir"/asap7sc7p5t_{AO,OA,SIMPLE,INVBUF,SEQ}_{LVT,RVT,SLVT}_TT_*.lib* 2>/dev/null \
   | grep -v FAKE | tr '\n' ' ')
+if [ -z "$liberty" ]; then
+  echo "scan: FAIL, no typical Liberty files in $liberty_dir"
+  exit 1
+fi
 echo "scan: cell models from $(echo $liberty | wc -w) Liberty files"
 if ! yosys -q -l "$work/logs/models.log" \
     -p "read_liberty -ignore_miss_func $liberty; opt_clean -purge; write_verilog -noattr $work/cells.v" \

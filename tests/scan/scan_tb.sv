@@ -11,6 +11,7 @@ module scan_tb;
   localparam int CYCLES = 2 * BOUND + 64;
   localparam int WATCHDOG_NS = 10 * (CYCLES + 16) + 1000;
 
+  string parity_name [2] = '{"even", "odd"};
   bit pattern  [CHAINS][CYCLES];
   bit observed [CHAINS][CYCLES];
   int failed = 0;
@@ -108,8 +109,8 @@ module scan_tb;
       // Judge against the database
       if (LENGTH[chain] <= 0) begin
         failed++;
-        $display("scan: chain %2d FAIL, the database gives no chain, the output %s", chain,
-          measured < 0 ? "matches no length" : $sformatf("matches %0d flops", measured));
+        $display("scan: chain %2d FAIL, the database walk does not reach scan_out[%0d], and the output %s",
+          chain, chain, measured < 0 ? "matches no length" : $sformatf("matches %0d flops", measured));
       end
       else if (measured == LENGTH[chain] && measured_invert == expected_invert) begin
         $display("scan: chain %2d ok, %4d flops, %4d inversions, %4d bits checked",
@@ -121,8 +122,8 @@ module scan_tb;
           chain, misses(chain, LENGTH[chain], expected_invert, CYCLES), CYCLES - LENGTH[chain],
           LENGTH[chain], INVERSIONS[chain], first_miss(chain, LENGTH[chain], expected_invert));
         if (measured >= 0) begin
-          $display("scan: chain %2d output matches %0d flops, %s", chain, measured,
-            measured_invert ? "inverted" : "not inverted");
+          $display("scan: chain %2d output matches %0d flops with an %0s number of inversions", chain,
+            measured, parity_name[measured_invert]);
         end
         else begin
           $display("scan: chain %2d output matches no length up to %0d", chain, BOUND);
