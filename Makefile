@@ -30,7 +30,7 @@ xcheck:
 
 # Check the sources with sign-off
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Hold the placed design to its constraints and floorplan targets
 signoff-early: $(FLOW_BUILD)/5_2_scan_chains.odb

@@ -54,7 +54,7 @@ Both resets together
 A port never completes a handshake at an edge where the logic behind it is held in reset. The first access after a reset ends may be presented in the first cycle after the reset: it is accepted once the port's ready is high.
 
 Test mode
-   In scan shift, ``test_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks both domains. The 16 chains are listed in the specification. Functional behaviour is not defined in test mode.
+   In scan shift, ``test_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks both domains. The 16 chains are listed in the specification. Functional behaviour is not defined in test mode, except that with ``test_mode`` at 1 and ``scan_en`` at 0, ``scan_clk`` clocks both domains, and a reset held low for at least 4 ``scan_clk`` cycles clears every ready and valid output, as in functional operation.
 
 Translation request port
 ------------------------

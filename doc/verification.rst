@@ -6,7 +6,7 @@ The testbench ``iommu_tb`` drives the block only at its ports, the way a host br
 Running it
 ----------
 
-``make bench`` runs ``tests/run_bench.sh``, which builds the testbench once with Verilator and runs every line of ``tests/cases/bench_runs.txt`` from the project root, with ``+period_ns=1`` added last as sign-off adds it. You can name tests to run only those (``tests/run_bench.sh resets caches``). Logs are written to ``build/tb/logs/``. A run passes when its last line is ``BENCH PASS``. Every failed check prints a line that starts with ``BENCH FAIL``, and the run ends with ``BENCH FAIL`` when any check failed. A run stops early after 40 failures or when it exceeds its cycle limit.
+``make bench`` runs ``tests/run_bench.sh``, which builds the testbench once with Verilator and runs every line of ``tests/cases/bench_runs.txt`` from the project root, with ``+period_ns=1`` added last as sign-off adds it. You can name tests to run only those (``tests/run_bench.sh resets caches``). Logs are written to ``build/tb/logs/``, or to ``logs/`` under the folder that the ``BENCH_WORK`` variable names. A run passes when its last line is ``BENCH PASS``. Every failed check prints a line that starts with ``BENCH FAIL``, and the run ends with ``BENCH FAIL`` when any check failed. A run stops early after 40 failures or when it exceeds its cycle limit.
 
 To repeat one run by hand, start ``build/tb/obj/iommu_tb +test=NAME +seed=N +period_ns=1`` from the project root. ``+trace_set=S`` prints the replacement model's view of cache set S in the ``caches`` run.
 
@@ -24,7 +24,7 @@ Structure
      - Package ``iommu_model``: routing and descriptor tables with their write history, the TCE memory image with its change history, the outcome rules 1 to 10 and the set of outcomes a response may carry.
    * - TCE memory
      - ``tb/iommu_tb_memory.sv``
-     - AXI4 read subordinate with random latency and ``arready``, out-of-order data across IDs, EXOKAY and injected SLVERR or DECERR, and the read-address checks.
+     - AXI4 read subordinate with random latency and ``arready``, out-of-order data across IDs, EXOKAY and injected SLVERR or DECERR, and the read-address checks. It can hold the data of one block and return it at a planned edge, and it records the handshake edges of the blocks that a test watches.
    * - Testbench top
      - ``tb/iommu_tb.sv``
      - Clocks and resets, request driver, response sink, scoreboard, AXI4-Lite manager, the environment of endpoints and tables, and the runs.
@@ -32,7 +32,7 @@ Structure
      - ``tests/xcheck/``
      - Icarus run of the RTL from an unknown state (see below).
 
-Both clocks come from ``+period_ns``. ``cfg_clk`` is ``core_clk`` divided by two with its rising edges on ``core_clk`` rising edges. ``scan_clk`` stays at 0, and ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. The testbench samples every port at the falling edge of ``core_clk``, which shows exactly what the next rising edge will see, and changes its inputs a quarter period after the rising edge. No input changes at a clock edge, so the same testbench runs on netlists without delays. Nothing is judged before the first edge at which a domain's reset is low, because gate-level runs start from random states.
+Both clocks come from ``+period_ns``. ``cfg_clk`` is ``core_clk`` divided by two with its rising edges on ``core_clk`` rising edges. ``scan_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0, except in the test-mode step of the ``resets`` run. The testbench samples every port at the falling edge of ``core_clk``, which shows exactly what the next rising edge will see, and changes its inputs a quarter period after the rising edge. No input changes at a clock edge, so the same testbench runs on netlists without delays. Nothing is judged before the first edge at which a domain's reset is low, because gate-level runs start from random states.
 
 Reference model
 ---------------
@@ -83,25 +83,25 @@ Runs
      - 128-byte streams into new pages at depths 1, 2, 3 and 5, one from two buses of one endpoint, and two interleaved streams. Each page reads its leaf TCE exactly once.
      - R1
    * - ``keys``
-     - An allowed and a refused function of one bus on one page, hitting and missing, in consecutive cycles and while a walk is open. Each request is answered once, and the page is walked once. The key mask is then changed in traffic.
+     - An allowed and a refused function of one bus on one page, hitting and missing, in consecutive cycles and while a walk is open. Each request is answered once, and the page is walked once. Then the refused merge into an ending walk (see Directed timing cases). The key mask is then changed in traffic.
      - R2, S6
    * - ``overload``
-     - More missing pages than contexts with the read data held back, then three rounds of more waiting requests than pending entries, with random key and length faults, then slow random misses. Every context has a read outstanding on its own ID, ``req_ready`` falls, and nothing is lost.
+     - More missing pages than contexts with the read data held back, then three rounds of more waiting requests than pending entries, with random key and length faults. Then 320 walks into new regions with fast read data, which time the walk engine's rotation (see Walk engine rotation), and last slow random misses. Every context has a read outstanding on its own ID, ``req_ready`` falls, and nothing is lost.
      - R3
    * - ``tables``
-     - Register map, strobes and refused commands, then routing and descriptor writes and reads among hits at full rate. Descriptors are rewritten in traffic with a new key, a new bypass window, a new table base (a copy with new real pages) and as invalid.
+     - Register map, strobes and refused commands, then routing and descriptor writes and reads among hits at full rate. Descriptors are rewritten in traffic with a new key, a new bypass window, a new table base (a copy with new real pages) and as invalid. Then the release of a merged request by an invalid descriptor and the misses around a rebase (see Directed timing cases).
      - R4, R7, S3, R9
    * - ``answers``
      - Hits at full rate with a miss every tenth request, each with two more requests that merge. Each request must be answered within 500 cycles of ``rsp_ready``.
      - R5
    * - ``invalidate``
-     - Invalidations by page and by endpoint with ``rsp_ready`` low and older hits waiting, refused second commands, invalidations that must end within 1,500 cycles while hits go on at full rate, INV_BUSY at once after an endpoint invalidation, tables repointed during walks and a descriptor rebased during walks. Then 30 page invalidations of pages whose walk has just started, among back-to-back misses of the same endpoint, where every other missed page must be walked once. Last, invalidations in mixed traffic.
+     - Invalidations by page and by endpoint with ``rsp_ready`` low and older hits waiting, refused second commands, invalidations that must end within 1,500 cycles while hits go on at full rate, INV_BUSY at once after an endpoint invalidation, tables repointed during walks and a descriptor rebased during walks. Then the answers of a stale context held at the response port (see Directed timing cases), and 30 page invalidations of pages whose walk has just started, among back-to-back misses of the same endpoint, where every other missed page must be walked once. Last, invalidations in mixed traffic.
      - R6, S2, R9
    * - ``resets``
-     - Both resets at minimum length from the start, each reset alone and both together in mid-traffic, the first request and register access right after each reset, core-domain registers while the core is in reset, and a core reset and a cfg reset in each cycle around a register transfer. After a core reset every set is looked up once with endpoint 0.
+     - Both resets at minimum length from the start, each reset alone and both together in mid-traffic, the first request and register access right after each reset, core-domain registers while the core is in reset, and a core reset and a cfg reset in each cycle around a register transfer. After a core reset every set is looked up once with endpoint 0. Last, a reset in test mode clocked by ``scan_clk`` alone (see Test mode).
      - R8
    * - ``backpressure``
-     - Hits every cycle with ``rsp_ready`` toggling, random, and low for long stretches, with some misses. The intake queue fills.
+     - Hits every cycle with ``rsp_ready`` toggling, random, and low for long stretches, with some misses. The intake queue fills. Last, the output buffer and the intake queue are filled with ``rsp_ready`` low (see Directed timing cases).
      - R11, S5
    * - ``faults``
      - Every status, bus errors at leaf and upper levels, EXOKAY, bypass window edges and a window that wraps, range limits at each depth, ``addr[63:56]`` not zero, page-crossing lengths, a bypass and a translated request with one ``addr[55:12]`` and an unrouted and a routed bus of one endpoint field in consecutive cycles, three open requests with one tag, descriptor depths 0 to 7, and leaf tables outside the walk cache's 512 GiB.
@@ -114,6 +114,82 @@ Runs
      - R1, R9
 
 Each run takes its own seed (``+seed``), which drives the traffic, the latencies and the memory layout. The findings R10 and R12 are covered by sign-off and the flow, not by the testbench.
+
+Every case of the second review has a directed step of its own. The step prints the progress line given below, so you can find it in the log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Run
+     - Directed step (progress line)
+   * - S1
+     - ``faults``
+     - bypass and translated requests with one page, consecutive cycles
+   * - S2
+     - ``invalidate``
+     - answers of a stale context waiting at the response port
+   * - S3
+     - ``tables``
+     - misses around a rebase of the descriptor
+   * - S4
+     - ``faults``
+     - unrouted and routed bus of one endpoint field, consecutive cycles
+   * - S5
+     - ``backpressure``
+     - output buffer and intake queue filled with rsp_ready low
+   * - S6
+     - ``keys``
+     - refused request merging into a walk that ends around its handshake
+
+Directed timing cases
+---------------------
+
+A pending entry can be answered only from the cycle after its request has left P2 (Autunite-IOMMU specification, Pending buffer). The first two cases below repeat the protocol models' counterexamples for this rule at the ports. The exact cycle at which a walk ends or a TABLE_CMD write reaches P0 is not visible at the ports, so each case sweeps its timing one cycle at a time over a window that reaches past the race on both sides. To place the timing, the memory holds the read data of the leaf TCE and completes its data handshake at a planned edge, and the testbench presents the second request for a planned handshake edge. A case whose request or read data misses its planned edge fails, and so does a sweep whose ends are not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Sweep
+     - Checked
+   * - Refused request merging into an ending walk
+     - ``keys``
+     - Endpoint 0xb3, whose key passes function F1 of the bus and refuses F2 (``req_rid`` bit 1 flipped). A request from F1 misses, and a request from F2 to the same page follows. The read data returns from 16 cycles before to 4 cycles after the F2 handshake, one walk per cycle (21 walks).
+     - F2 is answered exactly once with ACCESS_FAULT and ``rsp_addr`` 0, and F1 once with OK. At the early end F2 must hit the filled way (answer within 6 cycles), and at the late end it joins the walking context.
+   * - Merged request released by an invalid descriptor
+     - ``tables``
+     - Endpoint 0xb3. A first request misses, and its descriptor is written with VALID 0 through TABLE_CMD. A second request to the same page is taken 0 to 12 cycles after the TABLE_CMD write handshake, and the first request's read data returns from 4 cycles before to 4 cycles after the second request (117 walks). The descriptor is made valid again after each walk.
+     - Each request is answered exactly once and INV_BUSY returns to 0. The second request is UNROUTED if it was taken after the B response. Taken before it, it may also carry the old descriptor's translation, because the Autunite-IOMMU interface lets a request in flight during a table write see the old entry. Every distance from 0 to 12 cycles must be reached.
+   * - Misses around a rebase (S3)
+     - ``tables``
+     - Endpoint 0x80 is moved to a copy of its tables with new real pages. A miss is taken 0 to 12 cycles after the TABLE_CMD write handshake, one per rebase (13 rebases).
+     - The miss is answered once. After INV_BUSY has read 0, two more requests to its page must carry the new translation, which the reference model enforces.
+   * - Stale answers at the response port (S2)
+     - ``invalidate``
+     - Endpoint 0x47, four rounds. Three requests wait for a walk whose leaf TCE is changed, the page or the endpoint is invalidated, and the walk is then let end with ``rsp_ready`` low, so the stale context answers into the output buffer and is freed.
+     - INV_BUSY reads 1 in four polls while ``rsp_valid`` shows the answers waiting. After INV_BUSY has read 0, the page carries the new translation.
+   * - Output buffer fill (S5)
+     - ``backpressure``
+     - 24 hits of endpoint 0x00 sent with ``rsp_ready`` low, twice.
+     - Exactly 16 are taken (8 output entries and 8 intake entries) and ``req_ready`` stays 0. All 24 are answered once ``rsp_ready`` rises.
+
+On the RTL as it stands, the refused request was answered ACCESS_FAULT at every offset. It hit within 5 or 6 cycles while the read data came 6 or more cycles before its handshake, and it was answered 9 to 16 cycles after its handshake from there on. In the descriptor case, a second request taken 0 to 2 cycles after the TABLE_CMD handshake was answered from the old descriptor and every later one UNROUTED, and no request was answered twice.
+
+Test mode
+---------
+
+The ``resets`` run ends with one step in test mode. The testbench first holds a response (``rsp_ready`` low), a read address (``arready`` low) and an AXI4-Lite read response (``rready`` low) at the ports, so that ``req_ready``, ``rsp_valid``, ``m_axi_arvalid``, ``m_axi_rready`` and ``s_axil_rvalid`` are 1. It then stops ``core_clk`` and ``cfg_clk`` low and sets ``test_mode`` to 1 with ``scan_en`` at 0. Both resets are asserted for four ``scan_clk`` cycles of 10 ns. Every ready and valid output of both domains must then be 0, which shows that both resets act through the clock multiplexers. The testbench leaves test mode with every clock low, resets both domains again in functional mode and writes the tables. Sign-off adds ``+period_ns`` for ``core_clk`` alone, so the testbench sets the ``scan_clk`` period itself.
+
+Walk engine rotation
+--------------------
+
+The walk engine serves its contexts in turn (Autunite-IOMMU specification, Walk engine), so a walk cannot be passed over indefinitely while other contexts keep the engine busy. In the ``overload`` run, two rounds of 160 requests go to new regions of the two endpoints with two-level tables (0x11 and 0xb3), with read data after 1 to 4 cycles. A new request is sent whenever fewer than ``MISS_CONTEXTS`` are open, so every context stays busy and few lookups are replayed. Every walk misses the walk cache and then fills it, so each context takes the walk cache twice per walk, and the walk cache rather than the P0 slots limits the rate. The leaf TCE read of every walk must have its address handshake within 10 cycles per context of the request handshake (160 cycles at ``MISS_CONTEXTS`` 16).
+
+The bound was set from runs, not derived. On the RTL the longest wait over seeds 1 to 12 was 95 cycles. With a copy of the RTL in which the walk-cache arbiter always serves the lowest context first (line 51 of ``iommu_walk_arbiter.sv`` inverted for every bit, in the walk-cache instance only), the longest wait was 628 to 642 cycles for each of those seeds, because the highest busy context waits until the round ends.
+
+The answers are not timed in this step. Waiting entries are answered lowest first, and in a trial with the intake queue kept full (one round of 320 requests, seed 8) one answer waited about 420 cycles after its walk had ended. The documents allow this, so the step checks the walks only.
 
 Figures
 -------
@@ -146,7 +222,7 @@ The kit's models of the clock-gate and multiplexer cells read their inputs throu
 Results
 -------
 
-The runs below are from ``tests/run_bench.sh`` on the RTL as it stands (``MISS_CONTEXTS`` 16), each a single Verilator run. All twelve together take about 6 seconds.
+The runs below are from ``tests/run_bench.sh`` on the RTL as it stands (``MISS_CONTEXTS`` 16), each a single Verilator run. All twelve together take about 7 seconds, of which the ``tables`` run with its 117 descriptor writes takes a third.
 
 .. list-table::
    :header-rows: 1
@@ -158,39 +234,39 @@ The runs below are from ``tests/run_bench.sh`` on the RTL as it stands (``MISS_C
    * - ``workload``
      - pass
      - 23,711
-     - 0.6
+     - 0.7
    * - ``streams``
      - pass
      - 13,746
      - 0.3
    * - ``keys``
      - pass
-     - 9,328
-     - 0.2
+     - 12,080
+     - 0.3
    * - ``overload``
      - pass
-     - 23,556
-     - 0.8
+     - 24,852
+     - 0.5
    * - ``tables``
      - pass
-     - 22,913
-     - 0.7
+     - 110,514
+     - 2.2
    * - ``answers``
      - pass
      - 19,325
      - 0.5
    * - ``invalidate``
      - pass
-     - 23,434
-     - 0.5
+     - 25,478
+     - 0.6
    * - ``resets``
      - pass
-     - 23,338
-     - 0.4
+     - 26,443
+     - 0.5
    * - ``backpressure``
      - pass
-     - 16,112
-     - 0.3
+     - 16,313
+     - 0.4
    * - ``faults``
      - pass
      - 17,859
@@ -198,15 +274,15 @@ The runs below are from ``tests/run_bench.sh`` on the RTL as it stands (``MISS_C
    * - ``mixed``
      - pass
      - 15,853
-     - 0.3
+     - 0.4
    * - ``caches``
      - pass
      - 21,673
-     - 0.4
+     - 0.5
 
-The ``workload`` run gives ``hits_per_kcycle`` 1000 and ``hit_latency_cycles`` 5. Every run also passes with the simulator's registers and memories started at random values (two seeds), and with five other testbench seeds each.
+The ``workload`` run gives ``hits_per_kcycle`` 1000 and ``hit_latency_cycles`` 5. Every run also passes with two other seeds, made by putting 2 or 3 in front of its seed (``+seed=21`` and ``+seed=31`` for ``workload``).
 
-Sign-off's function checks (bench, coverage and mutants, with the default mutant draw) were run on the twelve runs of ``tests/cases/bench_runs.txt``.
+Sign-off's function checks (design, bench, coverage and mutants, with the default mutant draw) were run on the twelve runs of ``tests/cases/bench_runs.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -218,21 +294,40 @@ Sign-off's function checks (bench, coverage and mutants, with the default mutant
      - 99.4%
      - 90%
    * - Branch coverage
-     - 98.8%
+     - 99.0%
      - 90%
    * - Mutants, all modules
-     - 28 of 30 caught
+     - 29 of 30 caught
      - 26 of 30
    * - Mutants, control logic
      - 20 of 20 caught
      - 14 of 20
    * - Run time of all runs
-     - 10.2 s
+     - 11.9 s
      - 40 s
 
-The two surviving mutants change only the order in which the walk engine serves its contexts, which the documents leave free, and the select of the clock multiplexer in test mode, which no functional run uses. The six uncovered branches are default arms of case statements, two waiting arms of the invalidation and context state machines, and a merge into a context in its last closing cycle.
+The design description must give ``scan_clk`` a ``period_ns`` of 10.0, because the ``resets`` run applies 10 ns to it. In the run above it still had none, and the bench check failed on that item alone. With 10.0 in a copy of the design description, all 17 items of the bench check passed. The five uncovered branches are three default arms of case statements and the waiting arms of the invalidation and context state machines.
 
-The four-state check fails on this RTL: ``rsp_status`` is X from reset until the first response is presented, because the output register behind it has no reset. Every other output is known from the first cycle after its reset.
+The test-mode step catches the mutant that holds the select of the core clock multiplexer at 0. The walk rotation step catches an arbiter that serves the lowest context first, but not sign-off's mutant in the same arbiter, which is explained below.
+
+Each new check was seen to fail once on a changed copy of the RTL or of the testbench:
+
+* test mode, with the core multiplexer's ``B2`` pin tied to 0: ``req_ready``, ``rsp_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` stayed 1,
+* walk rotation, with the walk-cache arbiter serving the lowest context first,
+* refused merge, with the P2 fault code never written: the refused request was answered OK,
+* invalid descriptor, with a P2 release that does not remove the pending entry: the merged request was answered twice,
+* stale answers (S2), with the drain ignoring the output buffer: INV_BUSY read 0 while the answers waited,
+* output buffer fill (S5), with an intake queue of 7: 15 hits were taken,
+* the sweep ends of the refused merge, with the sweep narrowed to 3 and 2 cycles before the handshake, and the distance coverage of the rebase case, through an error in an earlier version of the testbench.
+
+The four-state check passes on this RTL: 1,428 cycles, 26 responses and 11 reads, with every output known after its reset.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant 9 inverts the second term of ``next_above`` for bit 4 alone in the walk-cache arbiter (``u_walk.u_access_arbiter``, ``iommu_walk_arbiter.sv`` line 51). After a grant from the masked half, context 4 then stays in the mask, so it goes ahead of the contexts above the last grant whenever it asks. After a grant from the unmasked half, context 4 is left out of the mask once and is served one grant later. Every context is still served within one pass over the others plus at most one extra grant to context 4, and a context asks for the walk cache at most twice per walk, so context 4 cannot keep the others waiting.
+
+No test at the ports can tell this apart from the design. The Autunite-IOMMU specification says only that the walk engine serves the contexts in turn, without a starting point or an order within a turn, and the mutant still serves them in turn in that sense. The order of walk-cache accesses is also not visible at the ports, because every walk passes the read arbiter and the read queue before its address appears on ``m_axi_ar*``. A delay of one grant to one context shifts a walk by a few cycles, which is well inside the variation of the read latency. The mutant is therefore left standing, and the bars are met without it.
 
 Decisions
 ---------
@@ -246,8 +341,12 @@ The documents leave these points open, and the testbench takes them as a user of
 * An access taken at the first cfg edge at which ``core_rst_n`` is low must be answered SLVERR. One taken before the reset edge, or at the last cfg edge of the reset, may be answered OKAY, because the core may have done it before the reset or after it.
 * A walk that ends in TRANSLATION_FAULT or BUS_ERROR need not fill the translation cache, so the replacement model uses readable pages only.
 * The tree pseudo-LRU is the usual one: a hit or a fill turns the root and the bit of its half away from the way it used, and the victim follows the bits.
+* In the invalid-descriptor case, a second request taken before the TABLE_CMD write's B response may carry the old descriptor's translation. The Autunite-IOMMU interface lets a request in flight during a table write see the old entry, so UNROUTED is required only after the B response.
+* With ``rsp_ready`` low, exactly 16 hits are taken before ``req_ready`` stays 0. That is the eight output entries, reserved in P0, and the eight intake entries from the Autunite-IOMMU specification.
+* With ``test_mode`` at 1 and ``scan_en`` at 0, a reset clocked by ``scan_clk`` clears every ready and valid output, as it does in functional operation. Nothing else is assumed about test mode.
+* A leaf TCE read within 10 cycles per context of its request is taken as what serving the contexts in turn guarantees under the load of the rotation step. The documents give no figure.
 
 Not covered
 -----------
 
-Test mode is not run, so a fault that shows only when ``test_mode`` selects ``scan_clk`` is not found by these runs. The walk cache's choice of way and the walk engine's order of service are not specified, so they are judged only by their results and read counts. The relative order of answers to one context's waiting requests is free and is not checked. ``scan_out`` is not compared, because it carries the scan chains once they are inserted.
+In test mode only the reset is run, and scan shift is left to the scan checks. The walk cache's choice of way and the walk engine's exact order of service are not specified, so they are judged by their results, their read counts and the rotation bound above. The relative order of answers to one context's waiting requests is free and is not checked, and no bound is placed on how long an answer waits for its slot. The protocol models' third case, the reuse of a context right after its last answer, has no directed step of its own. ``scan_out`` is not compared, because it carries the scan chains once they are inserted.

@@ -164,6 +164,13 @@ module iommu_tb;
   longint       ready_cycles = 0;
   int           response_limit = 3000;
 
+  // Last handshakes of each tag, for the directed cases
+  longint       tag_request_edge[256];
+  longint       tag_response_edge[256];
+  int           tag_response_count[256];
+  logic [2:0]   tag_response_status[256];
+  logic [51:0]  tag_response_addr[256];
+
   // Counts
   longint       requests_total = 0;
   longint       responses_total = 0;
@@ -206,7 +213,9 @@ module iommu_tb;
   logic [3:0]   lite_wstrb;
   logic [1:0]   lite_bresp;
   longint       lite_aw_edge = -1;
+  longint       lite_w_edge = -1;
   longint       lite_b_edge = -1;
+  int           lite_w_delay_max = 2;
 
   bit           lite_read_active = 0;
   bit           lite_read_finished = 0;
@@ -256,6 +265,13 @@ module iommu_tb;
   //--------------------------------------------------------------------------
   // Clocks
 
+  localparam real SCAN_PERIOD_NS = 10.0;
+
+  bit functional_clocks_held = 0;
+  bit functional_clocks_stopped = 0;
+
+  // Stop both functional clocks low, so that test_mode can switch the multiplexers without an edge. The stop
+  // waits for a core edge at which cfg_clk would rise, which leaves cfg_clk low as well.
   initial begin
     real period;
     if (!$value$plusargs("period_ns=%f", period))
@@ -266,8 +282,13 @@ module iommu_tb;
     scan_clk = 0;
     forever begin
       #(clock_period_ns / 2.0);
-      core_clk = 1;
-      cfg_clk  = !cfg_clk;
+      if (functional_clocks_held && !cfg_clk)
+        functional_clocks_stopped = 1;
+      else begin
+        functional_clocks_stopped = 0;
+        core_clk = 1;
+        cfg_clk  = !cfg_clk;
+      end
       #(clock_period_ns / 2.0);
       core_clk = 0;
     end
@@ -291,6 +312,7 @@ module iommu_tb;
       fail("request handshake that the driver did not present");
     outstanding[next_serial] = entry;
     tag_serials[req_tag].push_back(next_serial);
+    tag_request_edge[req_tag] = edge_index;
     next_serial++;
     requests_total++;
   endfunction
@@ -303,6 +325,10 @@ module iommu_tb;
     outstanding_t entry;
     int           latency;
 
+    tag_response_count[rsp_tag]++;
+    tag_response_edge[rsp_tag]   = edge_index;
+    tag_response_status[rsp_tag] = rsp_status;
+    tag_response_addr[rsp_tag]   = rsp_addr;
     if (tag_serials[rsp_tag].size() == 0) begin
       fail($sformatf("response with tag %0d (status %s, addr %h) that no request waits for",
                      rsp_tag, status_name(rsp_status), rsp_addr));
@@ -559,8 +585,10 @@ module iommu_tb;
           lite_aw_done = 1;
           lite_aw_edge = edge_index;
         end
-        if (s_axil_wvalid && s_axil_wready && !lite_w_done)
+        if (s_axil_wvalid && s_axil_wready && !lite_w_done) begin
           lite_w_done = 1;
+          lite_w_edge = edge_index;
+        end
       end
       if (lite_read_active && !lite_read_finished) begin
         if (s_axil_rvalid && s_axil_rready && lite_ar_done)
@@ -663,8 +691,12 @@ module iommu_tb;
     s_axil_araddr  = '0;
     s_axil_arprot  = '0;
     s_axil_rready  = 0;
-    for (int tag = 0; tag < 256; tag++)
-      tag_users[tag] = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_users[tag]          = 0;
+      tag_request_edge[tag]   = -1;
+      tag_response_edge[tag]  = -1;
+      tag_response_count[tag] = 0;
+    end
     for (int code = 0; code < 8; code++)
       status_counts[code] = 0;
     forever begin
@@ -712,7 +744,7 @@ module iommu_tb;
     lite_awaddr         = address;
     lite_wdata          = data;
     lite_wstrb          = strobe;
-    lite_w_delay        = random_below(3);
+    lite_w_delay        = random_below(lite_w_delay_max + 1);
     lite_aw_done        = 0;
     lite_w_done         = 0;
     lite_write_dropped  = 0;
@@ -855,10 +887,20 @@ module iommu_tb;
   // Descriptor write, which is also an invalidation by endpoint
   task automatic write_descriptor(input int endpoint, input logic [127:0] value, input bit may_be_busy,
                                   output logic [1:0] response);
-    bit dropped;
-    int version;
+    stage_descriptor(value);
+    descriptor_command(endpoint, value, may_be_busy, response);
+  endtask
+
+  task automatic stage_descriptor(input logic [127:0] value);
     for (int word = 0; word < 4; word++)
       write_register(REG_TABLE_DATA0 + 16'(4 * word), value[32 * word +: 32]);
+  endtask
+
+  // TABLE_CMD write of a staged descriptor
+  task automatic descriptor_command(input int endpoint, input logic [127:0] value, input bit may_be_busy,
+                                    output logic [1:0] response);
+    bit dropped;
+    int version;
     version = memory_version;
     table_write_begin(1, endpoint, value, edge_now);
     lite_write(REG_TABLE_CMD, {22'h0, 1'b1, 1'b1, 8'(endpoint)}, 4'hf, response, dropped);
@@ -1311,6 +1353,60 @@ module iommu_tb;
     return page;
   endfunction
 
+  // A page in a region that has no leaf table yet, so that its walk misses the walk cache
+  function automatic logic [43:0] new_region_page(input int k);
+    logic [43:0] page;
+    do
+      page = random_region_page(k) | 44'(random_below(512));
+    while (leaf_table(k, page) != 0);
+    add_mapping(k, page, 2'b11);
+    return page;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Directed timing cases
+
+  localparam logic [7:0] TAG_FIRST  = 8'hf0;
+  localparam logic [7:0] TAG_SECOND = 8'hf1;
+
+  function automatic void forget_tag(input logic [7:0] tag);
+    tag_request_edge[tag]   = -1;
+    tag_response_edge[tag]  = -1;
+    tag_response_count[tag] = 0;
+  endfunction
+
+  function automatic void expect_one_response(input logic [7:0] tag, input string what);
+    if (tag_response_count[tag] != 1)
+      fail($sformatf("%s (tag %0d) was answered %0d times", what, tag, tag_response_count[tag]));
+  endfunction
+
+  function automatic longint unsigned leaf_block(input int k, input logic [43:0] page);
+    return longint'(tce_address(leaf_table(k, page), page, 0) >> 5);
+  endfunction
+
+  // Wait until the read of a held block has been taken
+  task automatic wait_address(input longint unsigned block, input int limit);
+    longint started = edge_now;
+    while (!memory.address_edge.exists(block)) begin
+      step();
+      if (edge_now - started > limit) begin
+        fail($sformatf("no read of block %h within %0d cycles", block << 5, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Return just after a cfg_clk rising edge, so that a register access starts at a known phase
+  task automatic align_cfg();
+    do
+      step();
+    while (!cfg_clk);
+  endtask
+
+  function automatic longint write_handshake_edge();
+    return lite_aw_edge > lite_w_edge ? lite_aw_edge : lite_w_edge;
+  endfunction
+
   //--------------------------------------------------------------------------
   // Resets
 
@@ -1619,6 +1715,9 @@ module iommu_tb;
         fail($sformatf("page %h of endpoint %h read its leaf TCE %0d times", page, endpoint_id[k], reads));
     end
 
+    progress("refused request merging into a walk that ends around its handshake");
+    refused_merge_sweep(k);
+
     progress("key mask widened in traffic");
     fork
       background_keys(k, 600);
@@ -1635,6 +1734,66 @@ module iommu_tb;
     write_descriptor_idle(endpoint_id[k], encode_descriptor(setup_descriptor[k]));
     background_keys(k, 400);
     drain(4000);
+  endtask
+
+  // The read data of an allowed request's walk returns from 16 cycles before to 4 cycles after the handshake of
+  // a refused request to the same page. The early end gives a hit on the filled way and the late end a merge
+  // into the walking context, so every state in between is passed, including a merge into a finished walk.
+  task automatic refused_merge_sweep(input int k);
+    logic [43:0]     page;
+    longint unsigned block;
+    longint          planned;
+    request_t        allowed;
+    request_t        refused;
+    int              latency;
+    int              hits = 0;
+    int              joined = 0;
+    for (int offset = -16; offset <= 4; offset++) begin
+      page    = fresh_page(k, 2'b11);
+      block   = leaf_block(k, page);
+      allowed = page_request(k, page, 12'h100, 12'd64, 0);
+      refused = with_rid(page_request(k, page, 12'h200, 12'd64, 1), allowed.rid ^ 16'h0002);
+      forget_tag(TAG_FIRST);
+      forget_tag(TAG_SECOND);
+      memory.hold_block(block);
+      send(allowed, 0, TAG_FIRST);
+      wait_address(block, 400);
+
+      // Place the read data relative to the refused request
+      planned = edge_now + 24;
+      memory.release_block(block, planned + offset);
+      step_cycles(int'(planned - edge_now) - 1);
+      send(refused, 0, TAG_SECOND);
+      drain(3000);
+      step_cycles(16);
+
+      // Check the single answer of each
+      expect_one_response(TAG_FIRST, "allowed request");
+      expect_one_response(TAG_SECOND, "refused request");
+      if (tag_request_edge[TAG_SECOND] != planned || !memory.data_edge.exists(block) ||
+          memory.data_edge[block] != planned + offset) begin
+        fail($sformatf("refused request at edge %0d, read data at %0d, not as planned at %0d and %0d",
+                       tag_request_edge[TAG_SECOND], memory.data_edge.exists(block) ? memory.data_edge[block] : -1,
+                       planned, planned + offset));
+        memory.forget_blocks();
+        continue;
+      end
+      if (tag_response_status[TAG_FIRST] != STATUS_OK)
+        fail($sformatf("allowed request answered %s", status_name(tag_response_status[TAG_FIRST])));
+      if (tag_response_status[TAG_SECOND] != STATUS_ACCESS || tag_response_addr[TAG_SECOND] != 0)
+        fail($sformatf("refused request answered %s/%h", status_name(tag_response_status[TAG_SECOND]),
+                       tag_response_addr[TAG_SECOND]));
+      latency = int'(tag_response_edge[TAG_SECOND] - planned);
+      if (latency <= 6)
+        hits++;
+      if (offset > 0)
+        joined++;
+      progress($sformatf("read data %0d cycles from the refused request, answered after %0d cycles, allowed one after %0d",
+                         offset, latency, tag_response_edge[TAG_FIRST] - planned));
+      memory.forget_blocks();
+    end
+    if (hits == 0 || joined == 0)
+      fail($sformatf("sweep did not span a hit (%0d) and a merge into the walk (%0d)", hits, joined));
   endtask
 
   function automatic request_t with_rid(input request_t request, input logic [15:0] rid);
@@ -1707,6 +1866,9 @@ module iommu_tb;
         fail("req_ready never fell with the pending buffer full");
     end
 
+    progress("every context walking new regions with fast read data");
+    walks_in_turn(2, 160, 10 * config_miss_contexts);
+
     progress("slow read data under random misses");
     memory.latency_min     = 80;
     memory.latency_max     = 300;
@@ -1721,6 +1883,52 @@ module iommu_tb;
         step();
     end
     drain(30000);
+  endtask
+
+  // Walks of two-level tables into regions without a walk-cache entry keep the walk cache busy from every
+  // context. The engine serves its contexts in turn, so the leaf TCE of every walk must be read within the
+  // bound after its request. Answers are not timed here, because the pending entries are answered lowest
+  // first and a high entry can wait long under this load.
+  task automatic walks_in_turn(input int rounds, input int walks, input int bound);
+    logic [43:0]     page;
+    longint unsigned blocks[$];
+    int              k;
+    int              wait_cycles;
+    int              largest = 0;
+    memory.latency_min     = 1;
+    memory.latency_max     = 4;
+    memory.arready_percent = 100;
+    memory.hold_data       = 0;
+    for (int round = 0; round < rounds; round++) begin
+      blocks.delete();
+      for (int index = 0; index < walks; index++) begin
+        k    = index % 2 == 0 ? 1 : 6;
+        page = new_region_page(k);
+        blocks.push_back(leaf_block(k, page));
+        memory.watch_block(blocks[index]);
+        forget_tag(8'(index));
+        while (outstanding.num() + send_queue.size() + (current_valid ? 1 : 0) >= config_miss_contexts)
+          step();
+        send(page_request(k, page, 12'h0, 12'd64, 0), 0, index);
+      end
+      drain(8000);
+
+      // Time from each request to its leaf read
+      foreach (blocks[index]) begin
+        if (!memory.address_edge.exists(blocks[index]) || tag_request_edge[index] < 0) begin
+          fail($sformatf("walk %0d of round %0d read no leaf TCE", index, round));
+          continue;
+        end
+        wait_cycles = int'(memory.address_edge[blocks[index]] - tag_request_edge[index]);
+        if (wait_cycles > largest)
+          largest = wait_cycles;
+        if (wait_cycles > bound)
+          fail($sformatf("leaf TCE at %h read %0d cycles after its request, bound %0d", blocks[index] << 5,
+                         wait_cycles, bound));
+      end
+      memory.forget_blocks();
+    end
+    progress($sformatf("%0d walks, leaf TCE read at most %0d cycles after the request", rounds * walks, largest));
   endtask
 
   // 5. Table accesses among lookups at full rate
@@ -1785,6 +1993,13 @@ module iommu_tb;
       end
     join
     drain(6000);
+
+    progress("request merging into a finished walk while its descriptor is made invalid");
+    invalid_descriptor_merges(6);
+
+    progress("misses around a rebase of the descriptor");
+    rebase_misses(5);
+
     progress("requests after the rewrites");
     background_traffic(1500, 3);
     drain(8000);
@@ -1853,12 +2068,220 @@ module iommu_tb;
     wait_not_busy(3000);
   endtask
 
+  // Three requests wait for a walk that an invalidation marks stale. With rsp_ready low, the stale context
+  // answers into the output buffer and is freed, and INV_BUSY must stay 1 until those answers have left.
+  task automatic stale_answers_waiting(input int k);
+    logic [43:0]     page;
+    longint unsigned block;
+    logic [31:0]     value;
+    logic [1:0]      response;
+    bit              waiting;
+    for (int round = 0; round < 4; round++) begin
+      page  = fresh_page(k, 2'b11);
+      block = leaf_block(k, page);
+      memory.hold_block(block);
+      rsp_ready_percent = 0;
+      for (int index = 0; index < 3; index++)
+        send(page_request(k, page, 12'(64 * index), 12'd64, index[0]));
+      wait_address(block, 400);
+      step_cycles(10);
+
+      // Change the leaf, invalidate, then let the stale walk end
+      memory_change(tce_address(leaf_table(k, page), page, 0), tce(random_real_page(), 2'b11));
+      invalidate(round % 2 == 0, endpoint_id[k], page, 0, response);
+      memory.release_block(block, edge_now + 2);
+      step_cycles(round % 2 == 0 ? 40 : 400);
+      waiting = rsp_valid;
+      for (int poll = 0; poll < 4; poll++) begin
+        read_status(value);
+        if (!value[1])
+          fail("INV_BUSY reads 0 while answers of a stale context wait at the response port");
+      end
+      if (!waiting || !rsp_valid)
+        fail("no answer of the stale context waited at the response port");
+
+      // Let the answers go, then the page must use the new leaf
+      rsp_ready_percent = 100;
+      wait_not_busy(6000);
+      drain(3000);
+      send(page_request(k, page, 12'h100, 12'd64, 1));
+      drain(3000);
+      memory.forget_blocks();
+    end
+  endtask
+
   task automatic rebase_endpoint(input int k);
+    logic [1:0] response;
+    rebase_tables(k);
+    write_descriptor(endpoint_id[k], encode_descriptor(setup_descriptor[k]), 0, response);
+    wait_not_busy(6000);
+  endtask
+
+  // Stage a descriptor and return the cycles from the start of the last staging write to its handshake, which
+  // a TABLE_CMD write started at the same cfg_clk phase will take as well.
+  task automatic stage_descriptor_timed(input logic [127:0] value, output int lag);
+    longint started;
+    for (int word = 0; word < 3; word++)
+      write_register(REG_TABLE_DATA0 + 16'(4 * word), value[32 * word +: 32]);
+    align_cfg();
+    started = edge_now;
+    write_register(REG_TABLE_DATA0 + 12, value[127:96]);
+    lag = int'(write_handshake_edge() - started);
+  endtask
+
+  // A second request to a missing page is sent 0 to 12 cycles after the handshake of a TABLE_CMD write that
+  // makes the endpoint invalid, and the first request's read data returns from 4 cycles before to 4 cycles
+  // after it. P2 releases the second request while its context's walk may just have ended.
+  task automatic invalid_descriptor_merges(input int k);
+    logic [43:0]     page;
+    longint unsigned block;
+    logic [127:0]    value;
+    logic [1:0]      response;
+    longint          started;
+    longint          planned;
+    longint          command_edge;
+    longint          response_edge;
+    int              lag;
+    int              distance;
+    int              unrouted_count[13];
+    int              old_count[13];
+    request_t        first_request;
+    request_t        second_request;
+
+    lite_w_delay_max = 0;
+    for (int position = 0; position <= 12; position++) begin
+      unrouted_count[position] = 0;
+      old_count[position]      = 0;
+    end
+    for (int second = 0; second <= 12; second++)
+      for (int offset = -4; offset <= 4; offset++) begin
+        page           = fresh_page(k, 2'b11);
+        block          = leaf_block(k, page);
+        first_request  = page_request(k, page, 12'h000, 12'd64, 0);
+        second_request = page_request(k, page, 12'h800, 12'd64, 1);
+        forget_tag(TAG_FIRST);
+        forget_tag(TAG_SECOND);
+        memory.hold_block(block);
+        send(first_request, 0, TAG_FIRST);
+        wait_address(block, 400);
+
+        // Stage the invalid descriptor and plan the second request and the read data
+        setup_descriptor[k].valid = 0;
+        value = encode_descriptor(setup_descriptor[k]);
+        stage_descriptor_timed(value, lag);
+        align_cfg();
+        started = edge_now + 4;
+        planned = started + lag + second;
+        memory.release_block(block, planned + offset);
+        step_cycles(4);
+        fork
+          descriptor_command(endpoint_id[k], value, 0, response);
+          begin
+            step_cycles(int'(planned - edge_now) - 1);
+            send(second_request, 0, TAG_SECOND);
+          end
+        join
+        command_edge  = write_handshake_edge();
+        response_edge = lite_b_edge;
+        wait_not_busy(6000);
+        drain(3000);
+        step_cycles(16);
+
+        // Check the answers
+        expect_one_response(TAG_FIRST, "request that opened the walk");
+        expect_one_response(TAG_SECOND, "request that merged");
+        if (response != RESP_OKAY)
+          fail($sformatf("descriptor write answered %s", response_name(response)));
+        if (tag_request_edge[TAG_SECOND] != planned || !memory.data_edge.exists(block) ||
+            memory.data_edge[block] != planned + offset)
+          fail($sformatf("second request at edge %0d, read data at %0d, not as planned at %0d and %0d",
+                         tag_request_edge[TAG_SECOND], memory.data_edge.exists(block) ? memory.data_edge[block] : -1,
+                         planned, planned + offset));
+        distance = int'(tag_request_edge[TAG_SECOND] - command_edge);
+        if (tag_request_edge[TAG_SECOND] > response_edge && tag_response_status[TAG_SECOND] != STATUS_UNROUTED)
+          fail($sformatf("request taken after the B response answered %s",
+                         status_name(tag_response_status[TAG_SECOND])));
+        if (distance >= 0 && distance <= 12) begin
+          if (tag_response_status[TAG_SECOND] == STATUS_UNROUTED)
+            unrouted_count[distance]++;
+          else
+            old_count[distance]++;
+        end
+        memory.forget_blocks();
+
+        // Make the endpoint valid again
+        setup_descriptor[k].valid = 1;
+        write_descriptor_idle(endpoint_id[k], encode_descriptor(setup_descriptor[k]));
+      end
+    lite_w_delay_max = 2;
+
+    for (int position = 0; position <= 12; position++) begin
+      progress($sformatf("second request %2d cycles after the TABLE_CMD handshake: %0d UNROUTED, %0d from the old descriptor",
+                         position, unrouted_count[position], old_count[position]));
+      if (unrouted_count[position] + old_count[position] == 0)
+        fail($sformatf("no second request came %0d cycles after the TABLE_CMD handshake", position));
+    end
+  endtask
+
+  // A miss is sent 0 to 12 cycles after the handshake of a TABLE_CMD write that moves the endpoint to a copy of
+  // its tables. A lookup that read the old descriptor may open a context, but once INV_BUSY reads 0 only the
+  // new tables may be used.
+  task automatic rebase_misses(input int k);
+    logic [43:0]  page;
+    logic [127:0] value;
+    logic [1:0]   response;
+    longint       started;
+    longint       command_edge;
+    int           lag;
+    int           distance;
+    bit           reached[13];
+
+    lite_w_delay_max = 0;
+    for (int position = 0; position <= 12; position++)
+      reached[position] = 0;
+    for (int second = 0; second <= 12; second++) begin
+      page = fresh_page(k, 2'b11);
+      rebase_tables(k);
+      value = encode_descriptor(setup_descriptor[k]);
+      forget_tag(TAG_FIRST);
+      stage_descriptor_timed(value, lag);
+      align_cfg();
+      started = edge_now + 4;
+      step_cycles(4);
+      fork
+        descriptor_command(endpoint_id[k], value, 0, response);
+        begin
+          step_cycles(int'(started + lag + second - edge_now) - 1);
+          send(page_request(k, page, 12'h0, 12'd64, 0), 0, TAG_FIRST);
+        end
+      join
+      command_edge = write_handshake_edge();
+      if (response != RESP_OKAY)
+        fail($sformatf("descriptor write answered %s", response_name(response)));
+      wait_not_busy(6000);
+      drain(3000);
+      expect_one_response(TAG_FIRST, "miss around the rebase");
+      distance = int'(tag_request_edge[TAG_FIRST] - command_edge);
+      if (distance >= 0 && distance <= 12)
+        reached[distance] = 1;
+
+      // Only the new tables from here
+      send(page_request(k, page, 12'h40, 12'd64, 0));
+      send(page_request(k, page, 12'h80, 12'd64, 1));
+      drain(3000);
+    end
+    lite_w_delay_max = 2;
+    for (int position = 0; position <= 12; position++)
+      if (!reached[position])
+        fail($sformatf("no miss came %0d cycles after the TABLE_CMD handshake", position));
+  endtask
+
+  // Copy an endpoint's tables to a new base with new real pages, leaving the descriptor unwritten
+  function automatic void rebase_tables(input int k);
     logic [39:0] new_base = setup_descriptor[k].base + 40'h0000_8000 + 40'(random_below(256));
     logic [39:0] old_base = setup_descriptor[k].base;
     logic [43:0] pages[$];
     logic [63:0] old_leaf;
-    logic [1:0]  response;
     pages = mapped_pages[k];
     setup_descriptor[k].base = new_base;
     next_table_page[k] = new_base + 1;
@@ -1871,9 +2294,7 @@ module iommu_tb;
       setup_descriptor[k].base = new_base;
       add_mapping(k, pages[index], old_leaf[1:0]);
     end
-    write_descriptor(endpoint_id[k], encode_descriptor(setup_descriptor[k]), 0, response);
-    wait_not_busy(6000);
-  endtask
+  endfunction
 
   task automatic register_map_checks();
     logic [31:0] data;
@@ -2048,6 +2469,9 @@ module iommu_tb;
       fail("INV_BUSY reads 0 right after an invalidation by endpoint started");
     wait_not_busy(6000);
 
+    progress("answers of a stale context waiting at the response port");
+    stale_answers_waiting(3);
+
     progress("tables repointed during walks");
     memory.latency_min = 60;
     memory.latency_max = 160;
@@ -2198,10 +2622,106 @@ module iommu_tb;
         check_table(0, bus);
     present_in_reset = 0;
 
+    progress("reset in test mode, clocked by scan_clk alone");
+    test_mode_reset();
+
     progress("traffic after the resets");
     background_traffic(600, 4);
     drain(20000);
   endtask
+
+  // Hold a response, a read address and an AXI4-Lite read at the ports, stop the functional clocks, and reset
+  // both domains with scan_clk as the only clock. Every ready and valid output must fall.
+  task automatic test_mode_reset();
+    logic [43:0] page;
+    bit          held;
+
+    // Hold outputs high
+    rsp_ready_percent      = 0;
+    lite_rready_percent    = 0;
+    memory.arready_percent = 0;
+    send(make_request(2, KIND_UNROUTED));
+    page = fresh_page(3, 2'b11);
+    send(page_request(3, page, 12'h0, 12'd64, 0));
+    lite_araddr         = REG_ID;
+    lite_ar_done        = 0;
+    lite_read_dropped   = 0;
+    lite_read_presented = 0;
+    lite_read_finished  = 0;
+    lite_read_active    = 1;
+    held = 0;
+    for (int cycle = 0; cycle < 200 && !held; cycle++) begin
+      step();
+      held = req_ready && rsp_valid && m_axi_arvalid && m_axi_rready && s_axil_rvalid && !req_valid &&
+             send_queue.size() == 0;
+    end
+    if (!held) begin
+      fail($sformatf("outputs not held high before test mode (req_ready %0d rsp_valid %0d arvalid %0d rready %0d rvalid %0d)",
+                     req_ready, rsp_valid, m_axi_arvalid, m_axi_rready, s_axil_rvalid));
+      return;
+    end
+
+    // Stop core_clk and cfg_clk low, then switch to scan_clk
+    functional_clocks_held = 1;
+    wait (functional_clocks_stopped);
+    #(SCAN_PERIOD_NS / 2.0);
+    test_mode  = 1;
+    scan_en    = 0;
+    core_rst_n = 0;
+    cfg_rst_n  = 0;
+    #(SCAN_PERIOD_NS / 4.0);
+    repeat (4) begin
+      scan_clk = 1;
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = 0;
+      #(SCAN_PERIOD_NS / 2.0);
+    end
+
+    // Check every ready and valid output
+    $display("[%0d] %s: after 4 scan_clk cycles of reset: req_ready %0d rsp_valid %0d arvalid %0d rready %0d, awready %0d wready %0d bvalid %0d arready %0d rvalid %0d",
+             edge_now, test_name, req_ready, rsp_valid, m_axi_arvalid, m_axi_rready, s_axil_awready, s_axil_wready,
+             s_axil_bvalid, s_axil_arready, s_axil_rvalid);
+    if (req_ready || rsp_valid || m_axi_arvalid || m_axi_rready)
+      fail("a core-domain ready or valid output did not fall under a reset clocked by scan_clk");
+    if (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid)
+      fail("an AXI4-Lite ready or valid output did not fall under a reset clocked by scan_clk");
+
+    // Leave test mode with every clock low, and account for the reset the sampling loops missed
+    test_mode = 0;
+    note_test_mode_reset();
+    functional_clocks_held = 0;
+    fork
+      hold_core_reset(4);
+      hold_cfg_reset(2);
+    join
+    lite_read_active       = 0;
+    rsp_ready_percent      = 80;
+    lite_rready_percent    = 100;
+    memory.arready_percent = 100;
+    wait_ready(2000);
+    read_identity();
+    program_tables();
+  endtask
+
+  function automatic void note_test_mode_reset();
+    drop_outstanding();
+    model_core_reset(edge_now);
+    core_reset_count++;
+    table_cmd_known     = 0;
+    busy_possible       = 0;
+    core_reset_previous = 1;
+    sweep_pending       = 1;
+    release_edge        = -1;
+    held_response       = 0;
+    cfg_reset_previous  = 1;
+    held_b              = 0;
+    held_r              = 0;
+    if (lite_read_active && !lite_read_finished) begin
+      lite_read_dropped  = 1;
+      lite_read_finished = 1;
+    end
+    memory.note_reset();
+  endfunction
 
   // Look up every set once with endpoint 0. Its low pages match a cleared cache word, so a way that the
   // sweep left valid gives a wrong answer.
@@ -2351,6 +2871,36 @@ module iommu_tb;
     if (intake_full_cycles == 0)
       fail("req_ready never fell while rsp_ready was held low");
     progress($sformatf("req_ready low for %0d cycles", intake_full_cycles));
+
+    progress("output buffer and intake queue filled with rsp_ready low");
+    fill_output_buffer(0, 24);
+  endtask
+
+  // Hits sent with rsp_ready low fill the eight output entries and the eight intake entries, and then
+  // req_ready stays 0. None is lost when rsp_ready rises.
+  task automatic fill_output_buffer(input int k, input int count);
+    logic [43:0] pages[$];
+    longint      taken;
+    for (int index = 0; index < count; index++)
+      pages.push_back(window_pages[k][index]);
+    foreach (pages[index])
+      send(page_request(k, pages[index], 12'h0, 12'd8, 0));
+    drain(4000);
+    for (int round = 0; round < 2; round++) begin
+      rsp_ready_percent = 0;
+      step_cycles(2);
+      taken = requests_total;
+      foreach (pages[index])
+        send(page_request(k, pages[index], 12'(64 * round), 12'd64, round[0]));
+      step_cycles(60);
+      taken = requests_total - taken;
+      progress($sformatf("%0d hits taken with rsp_ready low, req_ready %0d", taken, req_ready));
+      if (taken != 16 || req_ready)
+        fail($sformatf("%0d hits taken with rsp_ready low and req_ready %0d, not 16 (8 output and 8 intake entries) and 0",
+                       taken, req_ready));
+      rsp_ready_percent = 100;
+      drain(4000);
+    end
   endtask
 
   // 10. Every status, window and range edge, bus errors
@@ -2853,7 +3403,7 @@ module iommu_tb;
       "streams":      begin max_edges = 40000; test_streams(); end
       "keys":         begin max_edges = 30000; test_keys(); end
       "overload":     begin max_edges = 60000; test_overload(); end
-      "tables":       begin max_edges = 50000; test_tables(); end
+      "tables":       begin max_edges = 160000; test_tables(); end
       "answers":      begin max_edges = 30000; test_answers(); end
       "invalidate":   begin max_edges = 60000; test_invalidate(); end
       "resets":       begin max_edges = 60000; test_resets(); end

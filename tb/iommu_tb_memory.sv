@@ -46,6 +46,12 @@ module iommu_tb_memory (
   bit     id_seen[32];
   int     block_reads[longint unsigned];
 
+  // Watched and held blocks with their handshake edges, for the directed timing cases
+  bit     watched[longint unsigned];
+  longint release_edge[longint unsigned];
+  longint address_edge[longint unsigned];
+  longint data_edge[longint unsigned];
+
   read_t  reads[$];
   bit     id_busy[32];
   bit     presenting = 0;
@@ -102,6 +108,51 @@ module iommu_tb_memory (
     return reads.size() + (presenting ? 1 : 0);
   endfunction
 
+  // Record the handshakes of one 32-byte block
+  function automatic void watch_block(input longint unsigned block);
+    watched[block] = 1;
+    address_edge.delete(block);
+    data_edge.delete(block);
+  endfunction
+
+  // Hold the data of one block until it is released
+  function automatic void hold_block(input longint unsigned block);
+    watch_block(block);
+    release_edge[block] = NEVER;
+  endfunction
+
+  // Complete the data handshake of a held block at the given edge
+  function automatic void release_block(input longint unsigned block, input longint edge_index);
+    release_edge[block] = edge_index;
+    foreach (reads[position])
+      if (longint'(reads[position].address >> 5) == block)
+        reads[position].due_edge = edge_index - 1;
+  endfunction
+
+  // Let every held block go and stop tracking them
+  function automatic void forget_blocks();
+    foreach (reads[position])
+      if (release_edge.exists(longint'(reads[position].address >> 5)))
+        reads[position].due_edge = edge_now + 1;
+    watched.delete();
+    release_edge.delete();
+    address_edge.delete();
+    data_edge.delete();
+  endfunction
+
+  // Forget the read port's state after a reset that the sampling loop did not see
+  function automatic void note_reset();
+    reads.delete();
+    presenting = 0;
+    data_fired = 0;
+    for (int index = 0; index < 32; index++)
+      id_busy[index] = 0;
+    reset_seen          = 1;
+    reset_previous      = 1;
+    previous_arvalid    = 0;
+    cycles_out_of_reset = 0;
+  endfunction
+
   // Judge the read manager before the coming edge
   function automatic void sample(input longint edge_index);
     bit reset_low = (reset_n == 1'b0);
@@ -149,6 +200,10 @@ module iommu_tb_memory (
       read.id       = arid;
       read.address  = araddr;
       read.due_edge = edge_index + latency_min + random_below(latency_max - latency_min + 1);
+      if (watched.exists(longint'(araddr >> 5)))
+        address_edge[longint'(araddr >> 5)] = edge_index;
+      if (release_edge.exists(longint'(araddr >> 5)))
+        read.due_edge = release_edge[longint'(araddr >> 5)] - 1;
       reads.push_back(read);
       id_busy[arid] = 1;
       id_seen[arid] = 1;
@@ -166,6 +221,8 @@ module iommu_tb_memory (
     if (data_fired) begin
       id_busy[presented.id] = 0;
       data_count++;
+      if (watched.exists(longint'(presented.address >> 5)))
+        data_edge[longint'(presented.address >> 5)] = edge_index;
     end
 
     // Reset drops every read, as the fabric port shares the reset

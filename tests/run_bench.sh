@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-work=build/tb
+work=${BENCH_WORK:-build/tb}
 mkdir -p "$work/logs"
 
 # Kit cells for simulation
