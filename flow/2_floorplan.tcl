@@ -5,10 +5,6 @@ load_stage 1_synth
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Remove the buffers that ABC inserted
-# Repair after placement puts back the ones that the wires need.
-remove_buffers
-
 # Measure cell and macro area
 set cell_area 0.0
 set macro_area 0.0
@@ -231,4 +227,5 @@ foreach inst [$block getInsts] {
 }
 
 check_macros
+check_constraints
 save_stage 2_floorplan

@@ -27,4 +27,5 @@ puts [format "flow: cells fill %.1f%% of the free area, placement density %.2f" 
 global_placement -timing_driven -density $density
 
 check_macros
+report_stage 5_1_global_place
 save_stage 5_1_global_place

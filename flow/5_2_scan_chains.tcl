@@ -107,63 +107,53 @@ foreach chain [order_chains $cfg_flops $cfg_chain_count] {
   lappend chains [list cfg_clk $chain]
 }
 
-# Free the scan outputs from their tie cells
-proc disconnect_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    $iterm disconnect
-    set in_use 0
+# Free a scan output from its tie cell
+# Buffer removal can leave several constant outputs on one tie net, so the
+# port is taken off that net, and the tie cell goes only when nothing else
+# uses it.
+proc free_scan_output {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set shared [$bterm getNet]
+  $bterm disconnect
+  if {[$shared getName] eq $name} {
+    $shared rename "${name}_tie"
+  }
+  if {[llength [$shared getBTerms]] == 0 && [llength [$shared getITerms]] == 1} {
+    set driver [lindex [$shared getITerms] 0]
+    set inst [$driver getInst]
+    $driver disconnect
+    set outputs_in_use 0
     foreach other [$inst getITerms] {
       if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-        set in_use 1
+        set outputs_in_use 1
       }
     }
-    if {!$in_use} {
-      set inputs {}
-      foreach other [$inst getITerms] {
-        if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
-          lappend inputs [$other getNet]
-        }
-      }
+    if {!$outputs_in_use} {
       odb::dbInst_destroy $inst
-      foreach input $inputs {
-        if {[llength [$input getITerms]] == 0 && [llength [$input getBTerms]] == 0} {
-          odb::dbNet_destroy $input
-        }
-      }
     }
+    odb::dbNet_destroy $shared
   }
+  return $bterm
 }
 
 # Stitch each chain from scan_in to scan_out
-# SDFH has only QN, so every stage inverts the shifted data.
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# SDFH has only QN, so every stage inverts the shifted data. The last QN
+# drives scan_out directly, and port buffering adds its buffer later.
 set description {}
 set index 0
 foreach entry $chains {
   lassign $entry domain chain
   set source [[$block findBTerm "scan_in\[$index\]"] getNet]
+  if {[llength [$source getBTerms]] != 1 || [llength [$source getITerms]] != 0} {
+    error "flow: scan_in\[$index\] is already in use"
+  }
   foreach inst $chain {
     [$inst findITerm SI] disconnect
     [$inst findITerm SI] connect $source
-    set output [$inst findITerm QN]
-    set source [$output getNet]
-    if {$source eq "NULL"} {
-      set source [odb::dbNet_create $block "scan_chain_${index}_[llength [$block getNets]]"]
-      $output connect $source
-    }
+    set source [[$inst findITerm QN] getNet]
   }
-  set scan_out [[$block findBTerm "scan_out\[$index\]"] getNet]
-  disconnect_driver $scan_out
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-  lassign [[lindex $chain end] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $scan_out
+  [free_scan_output "scan_out\[$index\]"] connect $source
   set length 0
   set previous [lindex $chain 0]
   foreach inst $chain {
@@ -181,6 +171,65 @@ foreach entry $chains {
   incr index
 }
 global_connect
+
+# Build the scan enable tree
+# Repair buffers a net of over 10,000 loads as a chain of dozens of buffers in
+# series, so the tree is built here. Loads are split by location into groups
+# of at most 24, each under a buffer at its centre, and the buffers likewise
+# in groups of at most 12, up to the port.
+proc split_by_location {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_location [lrange $sorted $half end] $size]]
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set items {}
+foreach iterm [$enable_net getITerms] {
+  lassign [[$iterm getInst] getLocation] x y
+  lappend items [list $iterm $x $y]
+}
+set level 0
+set group_size 24
+while {[llength $items] > $group_size} {
+  set parents {}
+  set index 0
+  foreach group [split_by_location $items $group_size] {
+    set name "scan_enable_${level}_$index"
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+    set net [odb::dbNet_create $block $name]
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend parents [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  foreach parent $parents {
+    [lindex $parent 0] connect $enable_net
+  }
+  puts "flow: scan enable level $level has [llength $parents] buffers"
+  set items $parents
+  set group_size 12
+  incr level
+}
+global_connect
+free_scan_enable
 
 # Write the chain description
 # Names are written as the database holds them, without the escapes before

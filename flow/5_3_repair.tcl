@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 load_stage 5_2_scan_chains
+free_scan_enable
 check_constraints
 estimate_parasitics -placement
 
@@ -12,8 +13,10 @@ buffer_ports -inputs -outputs
 repair_design
 
 # Repair setup at the slow corner
-repair_timing -setup -skip_last_gasp -max_passes 10
+# A 10 ps margin covers what legalization takes back.
+repair_timing -setup -setup_margin 10 -max_passes 30
 
 global_connect
 check_supply_pins
+report_stage 5_3_repair
 save_stage 5_3_repair

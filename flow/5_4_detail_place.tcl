@@ -2,7 +2,17 @@
 
 source [file dirname [info script]]/common.tcl
 load_stage 5_3_repair
+free_scan_enable
 set block [ord::get_db_block]
+
+# Lift the channel density limits
+# The detailed placer takes every placement blockage as hard, and the
+# channel limits exist only to steer global placement.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Legalize
 detailed_placement
@@ -13,9 +23,7 @@ global_connect
 check_supply_pins
 check_constraints
 
-# Report the placed design
-estimate_parasitics -placement
-report_design_area
+# Count cells by kind and flavour
 set counts [dict create taps 0 flops 0 buffers 0 macros 0 LVT 0 RVT 0 SLVT 0]
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
@@ -27,20 +35,23 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     dict incr counts macros
   } elseif {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
-    dict incr counts [string map {L LVT R RVT SL SLVT} $flavour]
+    dict incr counts [string map {SL SLVT L LVT R RVT} $flavour]
   }
 }
-set total [llength [$block getInsts]]
-set cells [expr {$total - [dict get $counts macros]}]
-puts "flow: $total instances: [dict get $counts macros] macros, [dict get $counts taps] taps,\
+set cells [expr {[llength [$block getInsts]] - [dict get $counts macros]}]
+puts "flow: [dict get $counts macros] macros, [dict get $counts taps] taps,\
  [dict get $counts flops] scan flops, [dict get $counts buffers] buffers"
-puts [format "flow: flavours LVT %d, RVT %d, SLVT %d (%.1f%% of cells, limit 25%%)" \
-  [dict get $counts LVT] [dict get $counts RVT] [dict get $counts SLVT] \
-  [expr {100.0 * [dict get $counts SLVT] / $cells}]]
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_checks -path_delay max -group_path_count 5 -corner slow -fields {slew cap fanout} \
+set slvt_share [expr {100.0 * [dict get $counts SLVT] / $cells}]
+puts [format "flow: LVT %d, RVT %d, SLVT %d cells (SLVT %.1f%%, limit 25%%)" \
+  [dict get $counts LVT] [dict get $counts RVT] [dict get $counts SLVT] $slvt_share]
+if {$slvt_share > 25.0} {
+  error "flow: SLVT cells are over a quarter of the cells"
+}
+
+# Report timing at the slow corner
+report_stage 5_place
+report_checks -path_delay max -group_path_count 10 -scenes slow -fields {slew cap fanout} \
   -digits 1 > $reports/5_place_paths.rpt
-report_checks -path_delay max -corner slow -digits 1
+report_checks -path_delay max -scenes slow -digits 1
 
 save_stage 5_place

@@ -68,14 +68,13 @@ proc read_constraints {} {
   if {$failed} {
     error "flow: $sdc did not read: $message"
   }
-  set misses [regexp -all -inline -line {^.*(not found|matches no|no objects).*$} $sdc_log]
+  set misses [regexp -all -inline -line {^.*(?:not found|matches no|no objects).*$} $sdc_log]
   if {[llength $misses] > 0 || [llength $::empty_queries] > 0} {
     foreach line [concat $misses $::empty_queries] {
       puts "flow: no match: $line"
     }
     error "flow: $sdc names objects that do not exist"
   }
-  source $::platform/setRC.tcl
 }
 
 # Stop on unconstrained endpoints and other set-up faults
@@ -94,9 +93,18 @@ proc load_stage {name} {
   puts "flow: reading $path"
   read_db $path
   read_constraints
+  source $::platform/setRC.tcl
 
   # Keep weak cells and flops without a scan twin out of repair
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DFFASR*}
+}
+
+# Free the scan enable
+# The functional SDC holds scan_en at 0. Once its tree is built, the stages
+# let it switch, so that the tree and the shift paths are timed and repaired.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  puts "flow: scan_en is free"
 }
 
 # Save the stage
@@ -203,4 +211,39 @@ proc check_supply_pins {} {
     error "flow: [llength $open] supply pins are unconnected, such as [lrange $open 0 4]"
   }
   puts "flow: every supply pin is on VDD or VSS"
+}
+
+# Report the figures of a placed stage
+proc report_stage {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  set cell_area 0.0
+  set macro_area 0.0
+  set taps 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+    if {[string match TAPCELL* [$master getName]]} {
+      incr taps
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set instances [llength [$block getInsts]]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  puts [format "flow: %s setup WNS %.1f ps, TNS %.1f ps at the slow corner" $name $wns $tns]
+  puts [format "flow: %s %d instances with %d taps, cell area %.1f um2, utilization %.1f%%" \
+    $name $instances $taps $cell_area $utilization]
+  set stream [open $::reports/$name.metrics w]
+  puts $stream [format "wns_ps %.1f\ntns_ps %.1f\ninstances %d\ntaps %d\ncell_area_um2 %.1f\nutilization_pct %.1f" \
+    $wns $tns $instances $taps $cell_area $utilization]
+  close $stream
 }

@@ -33,8 +33,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
 # Mapping
-# The stock adder map and ABC inside synth give slow carry chains here, so
-# both are off and ABC runs once, after flip-flop mapping.
+# The adder map is left empty so that carry logic is not tied to the slow
+# FAx1 and HAxp5 cells, and ABC runs once, after flip-flop mapping, rather
+# than also inside synth.
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

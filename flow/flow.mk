@@ -17,7 +17,7 @@ OPENROAD ?= openroad
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_R *_ASAP7_75t_SL
 
 .PHONY: platform synth floorplan scan pdn global_place scan_chains place repair \
-  detail_place check_layers clean_flow flow_force
+  detail_place image check_layers clean_flow flow_force
 
 platform: $(FLOW_STAMPS)/platform.done
 synth: $(FLOW_BUILD)/1_synth.odb
@@ -43,6 +43,9 @@ endef
 
 flow_force:
 
+# Serialize the stages of concurrent make runs on one build folder
+flow_lock = flock $(FLOW_BUILD)/.lock
+
 # Derive the M1 to M7 platform
 $(eval $(call flow_stamp,platform,flow/make_platform.py,$(FLOW_HOME)))
 $(FLOW_STAMPS)/platform.done: $(FLOW_STAMPS)/platform
@@ -61,8 +64,8 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS)
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_STAMPS)/1_synth | $(FLOW_STAMPS)/platform.done
-	$(flow_orfs) clean_synth
-	$(flow_orfs) synth
+	$(flow_lock) $(flow_orfs) clean_synth
+	$(flow_lock) $(flow_orfs) synth
 	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
 	cp $(FLOW_ORFS_RESULTS)/1_synth.odb $@
 
@@ -70,7 +73,7 @@ $(FLOW_BUILD)/1_synth.odb: $(FLOW_STAMPS)/1_synth | $(FLOW_STAMPS)/platform.done
 flow_stage_inputs = $(FLOW_BUILD)/$(1).odb flow/$(2).tcl flow/common.tcl $(FLOW_SDC) \
   $(FLOW_STAMPS)/platform
 flow_openroad = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs; \
-  FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
+  $(flow_lock) env FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
   FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_THREADS=$(FLOW_THREADS) \
   $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/$(1).tcl \
   2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
@@ -102,6 +105,14 @@ $(FLOW_BUILD)/5_3_repair.odb: $(FLOW_STAMPS)/5_3_repair
 $(eval $(call flow_stamp,5_4_detail_place,$(call flow_stage_inputs,5_3_repair,5_4_detail_place)))
 $(FLOW_BUILD)/5_place.odb: $(FLOW_STAMPS)/5_4_detail_place
 	$(call flow_openroad,5_4_detail_place)
+
+# Draw the placed layout
+# The GUI needs a display, so it runs under Xvfb, and the picture is reduced
+# to 32 colours to stay small.
+image: $(FLOW_BUILD)/5_place.odb
+	FLOW_IMAGE_DB=$(abspath $<) FLOW_IMAGE=$(abspath $(FLOW_BUILD)/5_place_full.png) \
+	  xvfb-run -a -s "-screen 0 1280x1024x24" $(OPENROAD) -no_init -no_splash -gui flow/layout_image.tcl
+	convert $(FLOW_BUILD)/5_place_full.png -colors 32 PNG8:$(FLOW_BUILD)/5_place.png
 
 # Check the reduced stack
 check_layers: platform

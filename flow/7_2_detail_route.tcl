@@ -1,0 +1,47 @@
+# Detailed routing
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/backend_clock.tcl
+source [file dirname [info script]]/backend_report.tcl
+load_stage 7_1_global_route
+
+# Route
+# The iteration limit stops a run that no longer converges. Its markers
+# are then in the report and the stage fails below.
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -droute_end_iter 40 \
+  -output_drc $reports/7_2_route_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# Check antennas
+# The technology has no antenna rules and the kit no diode, so anything
+# found here stops the stage.
+set antennas [check_antennas -report_file $reports/7_2_antennas.rpt]
+if {$antennas > 0} {
+  error "flow: check_antennas found $antennas violations"
+}
+
+# Stop on open nets
+set markers [drt::detailed_route_num_drvs]
+puts "flow: 7_2_route has $markers router markers"
+if {![design_is_routed]} {
+  error "flow: some nets are not routed"
+}
+save_stage 7_2_route
+
+# Time on extracted wires
+# Extraction drops the router's patches, so it runs after the stage is saved.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_constraints
+report_clock_tree 7_2_route
+report_routed_stage 7_2_route
+
+# Fail on markers once the routed stage is kept
+if {$markers > 0} {
+  error "flow: detailed routing left $markers markers, see $reports/7_2_route_drc.rpt"
+}

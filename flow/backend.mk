@@ -1,0 +1,88 @@
+# Physical-design flow from clock tree to GDS
+
+BACKEND_SCRATCH := build/backend
+BACKEND_HELPERS := flow/backend_clock.tcl flow/backend_report.tcl
+BACKEND_LEFS := $(addprefix $(FLOW_PLATFORM)/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeram7_256x32.lef fakeram7_128x64.lef)
+BACKEND_CELL_GDS := $(addprefix $(FLOW_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds \
+  asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+.PHONY: cts global_route detail_route finish eco gds
+
+cts: $(FLOW_BUILD)/6_cts.odb
+global_route: $(FLOW_BUILD)/7_1_global_route.odb
+detail_route: $(FLOW_BUILD)/7_2_route.odb
+finish: $(FLOW_BUILD)/8_final.odb
+eco: $(FLOW_BUILD)/9_eco.odb
+gds: $(FLOW_BUILD)/8_final.gds
+
+# Check clock pin slew at the typical corner
+# The stages load the slow and fast corners only.
+backend_typical = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs; \
+  $(flow_lock) env FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) \
+  FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_THREADS=$(FLOW_THREADS) FLOW_CHECK_STAGE=$(1) FLOW_SPEF=$(2) \
+  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/backend_typical.tcl \
+  2>&1 | tee $(FLOW_BUILD)/logs/$(1)_typical.log
+
+# Build the clock trees
+$(eval $(call flow_stamp,6_cts,$(call flow_stage_inputs,5_place,6_cts) $(BACKEND_HELPERS) flow/backend_typical.tcl))
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_STAMPS)/6_cts
+	$(call flow_openroad,6_cts)
+	$(call backend_typical,6_cts,)
+
+# Route globally and repair
+$(eval $(call flow_stamp,7_1_global_route,$(call flow_stage_inputs,6_cts,7_1_global_route) $(BACKEND_HELPERS)))
+$(FLOW_BUILD)/7_1_global_route.odb: $(FLOW_STAMPS)/7_1_global_route
+	$(call flow_openroad,7_1_global_route)
+
+# Route in detail
+$(eval $(call flow_stamp,7_2_detail_route,$(call flow_stage_inputs,7_1_global_route,7_2_detail_route) $(BACKEND_HELPERS)))
+$(FLOW_BUILD)/7_2_route.odb: $(FLOW_STAMPS)/7_2_detail_route
+	$(call flow_openroad,7_2_detail_route)
+
+# Fill and write the final views
+$(eval $(call flow_stamp,8_finish,$(call flow_stage_inputs,7_2_route,8_finish) $(BACKEND_HELPERS) flow/backend_typical.tcl))
+$(FLOW_BUILD)/8_final.odb: $(FLOW_STAMPS)/8_finish
+	$(call flow_openroad,8_finish)
+	$(call backend_typical,8_final,$(abspath $(FLOW_BUILD)/8_final.spef))
+
+# Mend the last violations on the final database
+$(eval $(call flow_stamp,9_eco,$(call flow_stage_inputs,8_final,9_eco) $(BACKEND_HELPERS)))
+$(FLOW_BUILD)/9_eco.odb: $(FLOW_STAMPS)/9_eco
+	$(call flow_openroad,9_eco)
+
+# Count the vias of the top cell on V1 to V6
+# A .lyt whose LEF paths miss drops every via of the DEF with a warning only,
+# so a layer without vias fails the stream.
+define backend_via_check
+import sys, klayout.db as db
+layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell()
+for name, number in (("V1", 21), ("V2", 25), ("V3", 35), ("V4", 45), ("V5", 55), ("V6", 65)):
+    index = layout.find_layer(number, 0)
+    count = 0
+    if index is not None:
+        for cell in [top] + [layout.cell(i) for i in top.each_child_cell()]:
+            if cell is top or cell.name.startswith("VIA"):
+                count += cell.shapes(index).size()
+    print("gds: %s (%d/0): %d shapes in the top cell and its vias" % (name, number, count))
+    if count == 0:
+        sys.exit("gds: no %s shapes, the DEF lost its vias" % name)
+endef
+export backend_via_check
+
+# Stream the GDS
+# The .lyt is written next to the DEF, whose folder its LEF paths count from.
+# The SRAM macros have no layout in the kit and stay empty cells.
+$(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output $(FLOW_BUILD)/8_final.lyt \
+	  --lef-files $(BACKEND_LEFS) --reference-dir $(FLOW_BUILD)
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=iommu \
+	  -rd in_def=$(abspath $(FLOW_BUILD)/8_final.def) -rd in_files="$(abspath $(BACKEND_CELL_GDS))" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $(FLOW_BUILD)/8_final.partial.gds) \
+	  -rd tech_file=$(abspath $(FLOW_BUILD)/8_final.lyt) -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(FLOW_BUILD)/logs/8_gds.log
+	$(PYTHON_EXE) -c "$$backend_via_check" $(FLOW_BUILD)/8_final.partial.gds
+	$(PYTHON_EXE) checks/check_layers.py $(FLOW_BUILD)/8_final.partial.gds
+	mv $(FLOW_BUILD)/8_final.partial.gds $@

@@ -1,0 +1,16 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+001-platform,platform,,,,,,,
+002-synthesis-all-flavours,synthesis,,,,,,16342,61819
+002-synthesis-lvt,synthesis,,,,,,16296,61355
+002-synthesis-lvt-later-rtl,synthesis,,,,,,16376,62391
+002-synthesis-16-contexts,synthesis,,,,,,15101,53508
+002-synthesis-rtl-16-contexts,synthesis,,,,,,15196,54057
+003-place-buffers-removed,global placement,-5167,,,0.163,,,
+003-place-buffers-kept,global placement,-202,-372644,,0.099,,16312,57821
+004-ci-checks,floorplan to power grid,,,,,,,
+005-detail-place-blockages,repair,1.4,0,,,,16387,58465
+005-detail-place,detailed placement,-1.6,-3.3,,,,16387,58465
+006-ci-clean-build,global placement,-202,-372644,,0.099,,16312,57821
+007-margin-no-last-gasp,detailed placement,-11.5,-38.8,,,,16345,58248
+007-margin-last-gasp,detailed placement,-9.6,-25.2,,,,16346,58248
+007-margin-30-passes,detailed placement,-2.8,-3.6,,,,16341,58230
