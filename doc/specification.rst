@@ -199,3 +199,23 @@ The grid uses M1 to M7 only, and the chip's bumps land on the M7 straps.
      - 28.6% (limit 35%)
 
 The M7 pitch of 5 um divides the planned 50 um bump pitch, so every bump lands on the same pattern of straps. Each bump is a 16 um pad, which covers three straps of its rail, and sign-off gets a source point on each of them. Chip integration must confirm the bump pitch and pad size. The vias between the M6 and M7 straps are given a cut pitch, because the generator's default packing breaks the V6 spacing rule.
+
+.. list-table:: Resets acting alone
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - The request, response and AXI4 read ports drop their ready and valid outputs at the first edge. Every queued request, open context, pending entry and outstanding read is dropped, and the post-reset sweep clears the tables after the reset. The cfg half of the handshake answers an access in flight with SLVERR.
+   * - ``cfg_rst_n``
+     - 2 ``cfg_clk`` cycles
+     - The AXI4-Lite port drops its ready and valid outputs at the first edge, and an access in progress is dropped. The core domain finishes a command that it had started and loses its answer. Translation and the core-domain registers are not changed.
+
+The lengths follow from the handshake. The cfg domain samples ``core_rst_n`` only at its own edges, every second core edge, so a core reset must span at least one cfg edge to clear both toggles of the handshake together: 2 core cycles is the least that works, and 4 leaves one more cfg edge of margin. The core domain samples the cfg reset through its registered copy, which stays low for one full cfg cycle, or two core edges, after one cfg cycle of reset: 1 cfg cycle is the least that works, and 2 leaves one cycle of margin. The testbench applies both resets at these minimum lengths, alone and together, from a random state and in every cycle of a transfer between the domains.
+
+Verification
+------------
+
+The reference model and the self-checking testbench were written from this specification and the interface page alone, not from the RTL. The runs, what each covers and the review findings that they check are listed in the Autunite-IOMMU verification plan. The fill, merge and invalidation rules were model-checked in Murphi while the RTL was written, as described in the Autunite-IOMMU protocol models. The one rule that the models found missing (Pending buffer) was added here, and the testbench checks it on the RTL.
