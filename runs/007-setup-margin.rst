@@ -59,5 +59,3 @@ The macro's clock-to-output time (218 ps in the typical view, 240 ps with the 10
 A second ``repair_timing`` call on the repaired database of the second column brought the worst slack from -11.9 ps to -3.1 ps in 16 s, with 77 more cells moved to SLVT. Repair was therefore stopping on its pass limit and not for want of moves, and 30 passes gave nearly the same result in one call, in less time. The last three columns share the later RTL. A fresh session on the final database read the same -2.8 ps and -3.6 ps. The figures use ideal clocks and placement parasitics at the slow corner.
 
 During these runs another make run used the same build folder, and one repair stage read a scan-chain database that was replaced while it ran. The flow now takes a lock on ``build/flow/.lock`` around each stage, and the stage stamps of the mixed run were deleted before the runs above.
-
-.. image:: 007-placement.png
