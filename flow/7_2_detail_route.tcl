@@ -8,9 +8,8 @@ load_stage 7_1_global_route
 # Route
 # The iteration limit stops a run that no longer converges. Its markers
 # are then in the report and the stage fails below.
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -droute_end_iter 40 \
   -output_drc $reports/7_2_route_drc.rpt \
   -drc_report_iter_step 5 \

@@ -17,4 +17,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 008-global-route-estimate,global route,-2.8,-3.6,,0,,16341,58230
 008-scan-enable-free,detailed placement,-1025.9,-4738669,,,,16580,59347
 008-scan-enable-tree,detailed placement,-2.8,-3.6,,,,16410,58820
-008-clock-tree-global-route,global route,-15.2,-65.8,2.6,0,,9118,65610
+009-clock-tree-global-route,global route,-15.2,-65.8,2.6,0,,9118,65610

@@ -1,4 +1,4 @@
-008 Clock tree and global route
+009 Clock tree and global route
 ===============================
 
 ``make global_route`` built the clock trees on the placement of run 007, repaired setup and hold at the slow and fast corners, and routed globally with layer adjustments taken from the congestion map of a first trial route (see the comment in ``flow/7_1_global_route.tcl``). The trial with the platform's flat 0.25 had overflowed only on M2 and M3 in the pin channels of the ways and the descriptor table. With M2 at 0.50 and M3 at 0.30 the route had no overflow:

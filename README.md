@@ -2,9 +2,9 @@
 
 Autunite-IOMMU is the I/O address translation unit of one PCIe Gen5 x16 stack of a server processor's host bridge. It translates 64-bit DMA addresses into 52-bit real addresses at one translation per cycle, with a 1.0 GHz core clock, on ASAP7 with the reduced M1 to M7 stack. A translation cache of four 256x128 ways, a routing table, a descriptor table and a two-way walk cache are SRAM macros. Misses are resolved by a walk engine that reads TCEs over an AXI4 read manager port, and the block is set up over an AXI4-Lite port.
 
-![Placed layout, run 007](runs/007-placement.png)
+![Placed layout, run 008](runs/008-placement.png)
 
-**Status: not signed off.** The block is placed at full size and its RTL, testbench, protocol models and constraints pass their checks. The clock tree, routing, GDS and the whole sign-off run have not been completed, so every layout and power target below that needs them is open. Open items are listed in `signoff/pending`. The function figures come from sign-off runs on commit f8e83e2, and the layout figures from the flow runs recorded in `runs/` with the scripts of commit 428a549.
+**Status: not signed off.** The block is placed and globally routed at full size and its RTL, testbench, protocol models and constraints pass their checks. Detailed routing, GDS and the whole sign-off run have not been completed, so every layout and power target below that needs them is open. Open items are listed in `signoff/pending`. The function figures come from sign-off runs on commit f8e83e2, and the layout figures from the flow runs recorded in `runs/` with the scripts of commit 2d216f6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -13,7 +13,9 @@ Autunite-IOMMU is the I/O address translation unit of one PCIe Gen5 x16 stack of
 | Line and branch coverage | 90% | 99.4%, 99.0% | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
 | Setup slack, slow corner, placed, ideal clocks | 0 ps (sign-off: routed) | -2.8 ps | run 007 |
-| Setup and hold after a trial clock tree | 0 ps | -44 ps setup, +4.8 ps hold | clock-tree trial, not routed |
+| Setup and hold after clock tree and global route | 0 ps (sign-off: routed) | -15.2 ps setup, +2.6 ps hold | run 009 |
+| Global-route overflow | none | 0 at 25.5% usage | run 009 |
+| Clock-pin slew, typical | at most 60 ps | 39.0 ps after the tree | run 009 |
 | Starting utilization | 52% | 52.5% | `checks/check_floorplan.py`, run 004 |
 | Outline | 3:2 | 216.864 x 144.720 um | run 003 |
 | M6 / M7 strap share | at most 20% / 35% | 15.7% / 28.6% | `flow/4_pdn.tcl`, run 003 |
