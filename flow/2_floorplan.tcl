@@ -108,11 +108,15 @@ place_macro -macro_name $routing_table \
 set configuration_gap_west [expr {$x + $routing_width}]
 
 # Stack the walk cache in the north-east corner, pins facing the east channel
+# The lowest pin of the upper way lies 48 nm above its edge, and the lower
+# way's blockage is wide metal, which wants 72 nm. Abutted, the router left
+# one spacing marker there, so the ways stand two rows (0.54 um) apart.
+set walk_gap 0.54
 set x [expr {$core_right - $channel - $walk_width}]
 place_macro -macro_name [lindex $walk_ways 0] \
   -location [list $x [expr {$core_top - $walk_height}]] -orientation MY
 place_macro -macro_name [lindex $walk_ways 1] \
-  -location [list $x [expr {$core_top - 2 * $walk_height}]] -orientation MY
+  -location [list $x [expr {$core_top - 2 * $walk_height - $walk_gap}]] -orientation MY
 set configuration_gap [expr {$x - $configuration_gap_west}]
 puts [format "flow: pair channel %.2f um, configuration gap %.2f um" $pair_channel $configuration_gap]
 if {$configuration_gap < 10.0} {

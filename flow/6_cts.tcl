@@ -56,6 +56,9 @@ report_clock_tree 6_cts_built
 # Flops behind one clock gate can lie 100 um apart, and the leaf wire then
 # sets a clock pin slew near 110 ps. Each such leaf gets a twin buffer on
 # the same parent net, and the sinks are shared by location.
+# Every net made here is named apart from its buffer: where a net and an
+# instance share a name, the SPEF reader takes the net's inner nodes for
+# pins of the instance and drops their coupling (STA-1652 on 952 nodes).
 set slew_limit 40.0
 set split_count 0
 for {set round 1} {$round <= 4} {incr round} {
@@ -93,7 +96,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set half [expr {[llength $sinks] / 2}]
     set twin_name clkbuf_split_$split_count
     set twin [odb::dbInst_create $block [$driver getMaster] $twin_name]
-    set twin_net [odb::dbNet_create $block $twin_name]
+    set twin_net [odb::dbNet_create $block clknet_split_$split_count]
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect [[$driver findITerm A] getNet]
     [$twin findITerm Y] connect $twin_net
@@ -333,8 +336,8 @@ foreach inst $macro_insts {
   set name [string map {. _} [$inst getName]]_clock
   set near_tap [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_SL] ${name}_tap]
   set near_pin [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_SL] $name]
-  set long_net [odb::dbNet_create $block ${name}_tap]
-  set pin_net [odb::dbNet_create $block $name]
+  set long_net [odb::dbNet_create $block ${name}_long]
+  set pin_net [odb::dbNet_create $block ${name}_pin]
   $long_net setSigType CLOCK
   $pin_net setSigType CLOCK
   [$near_tap findITerm A] connect [[$tap findITerm Y] getNet]
@@ -432,9 +435,9 @@ dict for {cell count} $launch_counts {
     puts "flow: $cell has no ungated tree buffer within 60 um"
     continue
   }
-  set name [string map {. _ [ _ ] _ $ _} [$inst getName]]_early
+  set name [string map {. _ \\ {} [ _ ] _ $ _} [$inst getName]]_early
   set driver [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   $clock_pin disconnect
   [$driver findITerm A] connect [[$tap findITerm Y] getNet]

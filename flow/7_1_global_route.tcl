@@ -10,12 +10,14 @@ load_stage 6_cts
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Derate the layers from the congestion map
-# A first route with the platform's flat 0.25 overflowed only on M2 and M3
-# in the pin channels west of the ways and beside the descriptor table,
-# where the macros' M4 pins and the cell pins meet. M2 carries every cell
-# pin escape, so it keeps half its tracks for the detailed router. M4 and
-# M5 stay almost free because the macro pin escapes and the M5 straps take
-# their share already.
+# A trial with the platform's flat 0.25 ended without overflow only after
+# extra rip-up iterations. Its map showed M2 as the loaded layer, at 78% of
+# its gcell capacity over the south band and 85% in the patch under the
+# descriptor and routing tables, where the lookup and replacement logic
+# sits. M4 and M6 had room (53% and 45%), and M5 and M7 were nearly idle.
+# M2 therefore keeps half its tracks for pin access and its horizontal
+# demand moves up to M4 and M6, which are derated least. The macro channels
+# were at about 50% on every layer.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.20

@@ -8,8 +8,12 @@ set block [ord::get_db_block]
 
 # Fill every row
 # Plain fillers only, because decap cells placed after routing can break
-# spacing to the wires. The taps stay where they are.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# spacing to the wires. The placer matches each gap to the flavour of its
+# neighbours, so all three flavours are offered. The taps stay.
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 filler_placement $fillers
 check_placement -verbose
 global_connect

@@ -8,13 +8,13 @@ BACKEND_LEFS := $(addprefix $(FLOW_PLATFORM)/lef/,asap7_tech_1x_201209.lef \
 BACKEND_CELL_GDS := $(addprefix $(FLOW_PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds \
   asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
-.PHONY: cts global_route detail_route finish eco gds
+.PHONY: cts global_route detail_route finish eco gds route_image
 
 cts: $(FLOW_BUILD)/6_cts.odb
 global_route: $(FLOW_BUILD)/7_1_global_route.odb
 detail_route: $(FLOW_BUILD)/7_2_route.odb
 finish: $(FLOW_BUILD)/8_final.odb
-eco: $(FLOW_BUILD)/9_eco.odb
+eco: $(FLOW_BUILD)/9_eco.gds
 gds: $(FLOW_BUILD)/8_final.gds
 
 # Check clock pin slew at the typical corner
@@ -48,9 +48,10 @@ $(FLOW_BUILD)/8_final.odb: $(FLOW_STAMPS)/8_finish
 	$(call backend_typical,8_final,$(abspath $(FLOW_BUILD)/8_final.spef))
 
 # Mend the last violations on the final database
-$(eval $(call flow_stamp,9_eco,$(call flow_stage_inputs,8_final,9_eco) $(BACKEND_HELPERS)))
+$(eval $(call flow_stamp,9_eco,$(call flow_stage_inputs,8_final,9_eco) $(BACKEND_HELPERS) flow/backend_typical.tcl))
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_STAMPS)/9_eco
 	$(call flow_openroad,9_eco)
+	$(call backend_typical,9_eco,$(abspath $(FLOW_BUILD)/9_eco.spef))
 
 # Count the vias of the top cell on V1 to V6
 # A .lyt whose LEF paths miss drops every via of the DEF with a warning only,
@@ -74,15 +75,23 @@ export backend_via_check
 # Stream the GDS
 # The .lyt is written next to the DEF, whose folder its LEF paths count from.
 # The SRAM macros have no layout in the kit and stay empty cells.
-$(FLOW_BUILD)/8_final.gds: $(FLOW_BUILD)/8_final.odb
+$(FLOW_BUILD)/8_final.gds $(FLOW_BUILD)/9_eco.gds: $(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output $(FLOW_BUILD)/8_final.lyt \
+	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output $(FLOW_BUILD)/$*.lyt \
 	  --lef-files $(BACKEND_LEFS) --reference-dir $(FLOW_BUILD)
 	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=iommu \
-	  -rd in_def=$(abspath $(FLOW_BUILD)/8_final.def) -rd in_files="$(abspath $(BACKEND_CELL_GDS))" \
-	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $(FLOW_BUILD)/8_final.partial.gds) \
-	  -rd tech_file=$(abspath $(FLOW_BUILD)/8_final.lyt) -r $(FLOW_HOME)/util/def2stream.py \
-	  2>&1 | tee $(FLOW_BUILD)/logs/8_gds.log
-	$(PYTHON_EXE) -c "$$backend_via_check" $(FLOW_BUILD)/8_final.partial.gds
-	$(PYTHON_EXE) checks/check_layers.py $(FLOW_BUILD)/8_final.partial.gds
-	mv $(FLOW_BUILD)/8_final.partial.gds $@
+	  -rd in_def=$(abspath $(FLOW_BUILD)/$*.def) -rd in_files="$(abspath $(BACKEND_CELL_GDS))" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $(FLOW_BUILD)/$*.partial.gds) \
+	  -rd tech_file=$(abspath $(FLOW_BUILD)/$*.lyt) -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(FLOW_BUILD)/logs/$*_gds.log
+	$(PYTHON_EXE) -c "$$backend_via_check" $(FLOW_BUILD)/$*.partial.gds
+	$(PYTHON_EXE) checks/check_layers.py $(FLOW_BUILD)/$*.partial.gds
+	mv $(FLOW_BUILD)/$*.partial.gds $@
+
+# Draw the routed layout
+# The placement picture's script serves, and the result is cut to 32 colours.
+route_image: $(FLOW_BUILD)/8_final.odb
+	mkdir -p $(BACKEND_SCRATCH)
+	FLOW_IMAGE_DB=$(abspath $<) FLOW_IMAGE=$(abspath $(BACKEND_SCRATCH)/8_final_full.png) \
+	  xvfb-run -a -s "-screen 0 1280x1024x24" $(OPENROAD) -no_init -no_splash -gui flow/layout_image.tcl
+	convert $(BACKEND_SCRATCH)/8_final_full.png -resize 1200x -colors 32 PNG8:$(BACKEND_SCRATCH)/8_final.png

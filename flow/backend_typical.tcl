@@ -36,8 +36,8 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
 # Annotate the wires
-# A routed stage takes the SPEF that sign-off extracted, and earlier stages
-# take the placement estimate with clock wires on M5.
+# A routed stage takes the SPEF that its own stage extracted, and earlier
+# stages take the placement estimate with clock wires on M5.
 if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
   puts "flow: reading $::env(FLOW_SPEF)"
   read_spef $::env(FLOW_SPEF)

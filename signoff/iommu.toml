@@ -6,10 +6,15 @@ patience = 4
 # core_clk and cfg_clk come from one source, cfg_clk divided by two with aligned rising edges
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The judged layout is the ECO stage's; -D layout=build/flow/8_final judges the
+# finished database before it
+[vars]
+layout = "build/flow/9_eco"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/8_final.odb"
-gds = "build/flow/8_final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 # Reduced M1 to M7 stack, technology first
 [platform]

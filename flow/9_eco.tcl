@@ -1,0 +1,163 @@
+# Timing ECO on the routed database
+
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/backend_clock.tcl
+source [file dirname [info script]]/backend_report.tcl
+load_stage 8_final
+set block [ord::get_db_block]
+
+# Take the fillers out
+remove_fillers
+
+# Time each corner on extracted wires
+# The routed clock tree is faster and less even than its estimate, so the
+# repair must see the extracted wires. Nets that the ECO creates have no
+# parasitics until the next extraction, which only makes short hold
+# buffers look a little slower.
+proc read_extracted {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build/$name.spef
+  }
+  set ::clock_tree_built 1
+  read_constraints
+}
+
+read_extracted 9_eco_before
+report_clock_tree 9_eco_before
+report_routed_stage 9_eco_before
+
+# Record the cells that stay
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set kept [$inst getName] [[$inst getMaster] getName]
+  }
+}
+global_route -start_incremental
+
+# Shorten the cfg_clk delay chain to the extracted core tree
+# Each chain buffer gives about 22 ps at the slow corner. The first buffer
+# after the multiplexer is taken out while the cfg registers are later than
+# the core registers by more than half of that.
+set core_pins {}
+set cfg_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set clocks [lmap each [get_property $pin clocks] {get_name $each}]
+  if {[lsearch -exact $clocks core_clk] >= 0} {
+    lappend core_pins $pin
+  } elseif {[lsearch -exact $clocks cfg_clk] >= 0} {
+    lappend cfg_pins $pin
+  }
+}
+set mux [$block findInst u_cfg_clock_mux.u_mux]
+set touched {}
+set removed 0
+while {1} {
+  set offset [expr {[mean_arrival $cfg_pins] - [mean_arrival $core_pins]}]
+  set root_net [[$mux findITerm Y] getNet]
+  set first ""
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set first [$iterm getInst]
+    }
+  }
+  puts [format "flow: cfg_clk registers %+.1f ps from core_clk at the slow corner" $offset]
+  if {$offset <= 11.0 || ![string match cfg_clock_delay_* [$first getName]]} {
+    break
+  }
+  set output [[$first findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+  }
+  odb::dbInst_destroy $first
+  odb::dbNet_destroy $output
+  dict set touched [$root_net getName] 1
+  incr removed
+  sta::worst_slack -max
+}
+puts "flow: removed $removed cfg_clk delay buffers"
+
+# Repair hold, then setup
+repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 5
+
+# Legalize the new and resized cells only
+foreach inst [$block getInsts] {
+  if {[dict exists $kept [$inst getName]] && [dict get $kept [$inst getName]] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $kept [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Reroute what changed
+# Nets whose pins changed lose their old wires, so that the router builds
+# them afresh.
+set changed 0
+foreach inst [$block getInsts] {
+  if {[dict exists $kept [$inst getName]] && [dict get $kept [$inst getName]] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed
+  }
+}
+puts "flow: [dict size $touched] nets changed, $changed of them lost their wires"
+global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -droute_end_iter 30 -output_drc $reports/9_eco_drc.rpt -verbose 1
+set markers [drt::detailed_route_num_drvs]
+puts "flow: 9_eco has $markers router markers"
+if {![design_is_routed]} {
+  error "flow: some nets are not routed"
+}
+set antennas [check_antennas -report_file $reports/9_eco_antennas.rpt]
+
+# Fill and write the views
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+check_supply_pins
+save_stage 9_eco
+write_def $build/9_eco.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/9_eco.v
+puts "flow: wrote $build/9_eco.def and $build/9_eco.v"
+
+# Time the result on its own extraction
+read_extracted 9_eco
+report_clock_tree 9_eco
+report_routed_stage 9_eco
+
+# Fail on what the router or the antenna check left
+# The views are written first, so that the markers can be read in them.
+if {$markers > 0 || $antennas > 0} {
+  error "flow: 9_eco left $markers router markers and $antennas antenna violations, see $reports/9_eco_drc.rpt"
+}
