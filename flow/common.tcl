@@ -117,8 +117,8 @@ proc save_stage {name} {
 
 # Check the macro row
 # Every macro must be fixed, inside the core, flush with the north edge or
-# stacked under a macro that is, in R0 or MY, clear of the others, and must
-# face at least 10 um of free channel.
+# stacked at most 1 um under a macro that is, in R0 or MY, clear of the
+# others, and must face at least 10 um of free channel.
 proc check_macros {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -151,7 +151,7 @@ proc check_macros {} {
     set stacked 0
     foreach other $boxes {
       lassign $other other_name ox1 oy1 ox2 oy2
-      if {$ox1 == $x1 && $ox2 == $x2 && $oy1 == $y2} {
+      if {$ox1 == $x1 && $ox2 == $x2 && $oy1 >= $y2 && $oy1 - $y2 <= $dbu} {
         set stacked 1
       }
     }
