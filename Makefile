@@ -41,5 +41,17 @@ check-placement: $(FLOW_BUILD)/5_2_scan_chains.odb
 
 ci: signoff-function xcheck scan_chains signoff-early check-placement
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/iommu
+# Build to GDS, then run sign-off and the project's own checks of the targets
+# that sign-off does not measure. Every step runs, and the target fails at
+# the end if any of them missed. The GDS rule has already held the stream to
+# M7 and below (checks/check_layers.py). The sign-off run writes its figures
+# to runs/signoff.csv (--record), which is committed with the run's record.
+SIGNOFF_DB := $(FLOW_BUILD)/9_eco.odb
+signoff: $(FLOW_BUILD)/9_eco.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/iommu || status=1; \
+	$(PYTHON_EXE) checks/check_floorplan.py $(SIGNOFF_DB) || status=1; \
+	$(PYTHON_EXE) checks/check_cells.py $(SIGNOFF_DB) || status=1; \
+	$(MAKE) --no-print-directory scan-sim DB=$(SIGNOFF_DB) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check missed, see above"; fi; \
+	exit $$status

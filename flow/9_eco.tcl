@@ -3,11 +3,8 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/backend_clock.tcl
 source [file dirname [info script]]/backend_report.tcl
-load_stage 8_final
+load_stage 9_1_shift_hold
 set block [ord::get_db_block]
-
-# Take the fillers out
-remove_fillers
 
 # Time each corner on extracted wires
 # The routed clock tree is faster and less even than its estimate, so the
@@ -38,6 +35,18 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Take over the nets of the shift-mode hold repair
+# Its buffers are placed but not routed yet.
+set touched {}
+set stream [open $build/9_1_shift_hold.nets]
+foreach name [split [string trim [read $stream]] \n] {
+  if {$name ne ""} {
+    dict set touched $name 1
+  }
+}
+close $stream
+puts "flow: [dict size $touched] nets from the shift-mode hold repair"
+
 # Shorten the cfg_clk delay chain to the extracted core tree
 # Each chain buffer gives about 22 ps at the slow corner. The first buffer
 # after the multiplexer is taken out while the cfg registers are later than
@@ -56,7 +65,6 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 set mux [$block findInst u_cfg_clock_mux.u_mux]
-set touched {}
 set removed 0
 while {1} {
   set offset [expr {[mean_arrival $cfg_pins] - [mean_arrival $core_pins]}]
@@ -86,7 +94,10 @@ while {1} {
 }
 puts "flow: removed $removed cfg_clk delay buffers"
 
-# Repair hold, then setup
+# Repair slew, hold, then setup
+# Sign-off found five data pins 1% over the 320 ps slew limit of the slow
+# corner on the extracted final database, so slew is repaired with a margin.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 5
 repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 5
 
@@ -156,8 +167,13 @@ read_extracted 9_eco
 report_clock_tree 9_eco
 report_routed_stage 9_eco
 
-# Fail on what the router or the antenna check left
-# The views are written first, so that the markers can be read in them.
-if {$markers > 0 || $antennas > 0} {
-  error "flow: 9_eco left $markers router markers and $antennas antenna violations, see $reports/9_eco_drc.rpt"
+# Report what the router or the antenna check left
+# Sign-off's routing check judges the markers on the written database, so
+# the stage reports them and goes on. An antenna violation cannot come from
+# the technology, which has no antenna rules, and stops the stage.
+if {$markers > 0} {
+  puts "flow: 9_eco left $markers router markers, see $reports/9_eco_drc.rpt"
+}
+if {$antennas > 0} {
+  error "flow: check_antennas found $antennas violations"
 }

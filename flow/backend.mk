@@ -48,7 +48,14 @@ $(FLOW_BUILD)/8_final.odb: $(FLOW_STAMPS)/8_finish
 	$(call backend_typical,8_final,$(abspath $(FLOW_BUILD)/8_final.spef))
 
 # Mend the last violations on the final database
-$(eval $(call flow_stamp,9_eco,$(call flow_stage_inputs,8_final,9_eco) $(BACKEND_HELPERS) flow/backend_typical.tcl))
+# Shift-mode hold comes first, in a session of its own with the shift
+# constraints, and the ECO stage routes its buffers with its own.
+$(eval $(call flow_stamp,9_1_shift_hold,$(call flow_stage_inputs,8_final,9_1_shift_hold) \
+  constraints/iommu_shift.sdc $(BACKEND_HELPERS)))
+$(FLOW_BUILD)/9_1_shift_hold.odb: $(FLOW_STAMPS)/9_1_shift_hold
+	$(call flow_openroad,9_1_shift_hold)
+
+$(eval $(call flow_stamp,9_eco,$(call flow_stage_inputs,9_1_shift_hold,9_eco) $(BACKEND_HELPERS) flow/backend_typical.tcl))
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_STAMPS)/9_eco
 	$(call flow_openroad,9_eco)
 	$(call backend_typical,9_eco,$(abspath $(FLOW_BUILD)/9_eco.spef))
