@@ -97,9 +97,11 @@ puts "flow: removed $removed cfg_clk delay buffers"
 # Repair slew, hold, then setup
 # Sign-off found five data pins 1% over the 320 ps slew limit of the slow
 # corner on the extracted final database, so slew is repaired with a margin.
+# The detailed route that follows rebuilds every wire, which moved slack by
+# up to 7 ps elsewhere, so hold is repaired with 8 ps and setup with 10 ps.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5
-repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 5
+repair_timing -hold -hold_margin 8
+repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5
 
 # Legalize the new and resized cells only
 foreach inst [$block getInsts] {
