@@ -141,6 +141,19 @@ dict for {name flag} $touched {
 }
 puts "flow: [dict size $touched] nets changed, $changed of them lost their wires"
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+
+# Route every signal net again on the guides
+# With only the changed nets cleared, the router counted 2.4 million
+# markers in each of its first passes, against 20,000 for a fresh route, so
+# every signal wire is cleared and the router works from the guides alone.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "flow: cleared the wires of $cleared signal nets"
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -droute_end_iter 30 -output_drc $reports/9_eco_drc.rpt -verbose 1
 set markers [drt::detailed_route_num_drvs]

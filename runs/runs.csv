@@ -18,3 +18,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 008-scan-enable-free,detailed placement,-1025.9,-4738669,,,,16580,59347
 008-scan-enable-tree,detailed placement,-2.8,-3.6,,,,16410,58820
 009-clock-tree-global-route,global route,-15.2,-65.8,2.6,0,,9118,65610
+010-first-signoff,sign-off,-3.0,-4.8,-8.4,0,1,9118,65610
+011-walk-gap-0.54um,detailed placement,-43.2,-7653,,,,,
+011-walk-gap-48nm,detailed placement,-42.7,-8818,,,,,
