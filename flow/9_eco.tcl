@@ -97,10 +97,13 @@ puts "flow: removed $removed cfg_clk delay buffers"
 # Repair slew, hold, then setup
 # Sign-off found five data pins 1% over the 320 ps slew limit of the slow
 # corner on the extracted final database, so slew is repaired with a margin.
-# The detailed route that follows rebuilds every wire, which moved slack by
-# up to 7 ps elsewhere, so hold is repaired with 8 ps and setup with 10 ps.
+# The detailed route that follows rebuilds every wire. On the database of
+# run 010 it moved setup by 5.5 ps and hold by 2.2 ps, so setup is repaired
+# with 10 ps. A hold margin of 8 ps took 1,159 buffers, since many scan
+# paths hold by 5 to 8 ps, and put the cell count over its target, while
+# 5 ps takes about 240.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 5
 repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5
 
 # Legalize the new and resized cells only

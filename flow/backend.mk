@@ -97,8 +97,8 @@ $(FLOW_BUILD)/8_final.gds $(FLOW_BUILD)/9_eco.gds: $(FLOW_BUILD)/%.gds: $(FLOW_B
 
 # Draw the routed layout
 # The placement picture's script serves, and the result is cut to 32 colours.
-route_image: $(FLOW_BUILD)/8_final.odb
+route_image: $(FLOW_BUILD)/9_eco.odb
 	mkdir -p $(BACKEND_SCRATCH)
-	FLOW_IMAGE_DB=$(abspath $<) FLOW_IMAGE=$(abspath $(BACKEND_SCRATCH)/8_final_full.png) \
+	FLOW_IMAGE_DB=$(abspath $<) FLOW_IMAGE=$(abspath $(BACKEND_SCRATCH)/9_eco_full.png) \
 	  xvfb-run -a -s "-screen 0 1280x1024x24" $(OPENROAD) -no_init -no_splash -gui flow/layout_image.tcl
-	convert $(BACKEND_SCRATCH)/8_final_full.png -resize 1200x -colors 32 PNG8:$(BACKEND_SCRATCH)/8_final.png
+	convert $(BACKEND_SCRATCH)/9_eco_full.png -resize 1200x -colors 32 PNG8:$(BACKEND_SCRATCH)/9_eco.png
