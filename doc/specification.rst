@@ -89,7 +89,7 @@ Each of the four ways is a 256x128 macro indexed by ``page[7:0]``. A way's word 
 Walk engine
 -----------
 
-The walk engine takes each context's walk at the end of P2 and returns its result one context at a time. It serves the contexts in turn. For a depth of 2 or more, it first looks up the walk cache, two ways of 128 sets indexed by ``page[15:9]``. An entry holds valid, the endpoint, ``page[43:16]`` and the leaf table as a 27-bit offset in 4 KiB units from ``TCE_BASE``. A walk-cache hit leaves one read, of the leaf TCE. A miss reads the levels from the root, and the leaf table's offset is then written to the walk cache, if it fits in 27 bits and no invalidation blocks the endpoint. A depth of 1 reads the leaf at once. Each read carries the context number as ``ARID``, so every context can have one read outstanding.
+The walk engine takes each context's walk at the end of P2 and returns its result one context at a time. It serves the contexts in turn: each of its three arbiters (walk-cache access, read issue and result return) grants the first requesting context above the one it granted last, else the lowest requesting context, and after reset it starts from the lowest. For a depth of 2 or more, it first looks up the walk cache, two ways of 128 sets indexed by ``page[15:9]``. An entry holds valid, the endpoint, ``page[43:16]`` and the leaf table as a 27-bit offset in 4 KiB units from ``TCE_BASE``. A walk-cache hit leaves one read, of the leaf TCE. A miss reads the levels from the root, and the leaf table's offset is then written to the walk cache, if it fits in 27 bits and no invalidation blocks the endpoint. A depth of 1 reads the leaf at once. Each read carries the context number as ``ARID``, so every context can have one read outstanding.
 
 Invalidation
 ------------

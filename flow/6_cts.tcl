@@ -403,7 +403,9 @@ set macro_paths [steer_macros $macro_paths $tree_buffers $target 3]
 # fanout reaches the 256 replacement sets and the pending entries' clock
 # gates. A register that launches at least 20 failing paths is moved onto
 # its own BUFx4 beside an earlier tap within 60 um, by as much as its own
-# input slack allows, up to 60 ps.
+# input slack allows, up to 60 ps. Only a register on the ungated tree may
+# move: one behind a clock gate would lose its enable on an ungated tap,
+# as u_miss.fill_set[0] once did (sign-off's equiv and gatesim failed).
 estimate_parasitics -placement
 set launch_counts {}
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
@@ -428,6 +430,11 @@ dict for {cell count} $launch_counts {
   }
   set inst [sta::sta_to_db_inst [get_cells $cell]]
   set clock_pin [$inst findITerm CLK]
+  set clock_driver [[$clock_pin getNet] getFirstOutput]
+  if {$clock_driver eq "NULL" || [lsearch -exact $tree_buffers [$clock_driver getInst]] < 0} {
+    puts "flow: $cell launches $count failing paths, but it is not on the ungated tree"
+    continue
+  }
   set arrival [get_property [get_pins $cell/CLK] arrival_max_rise]
   lassign [$clock_pin getAvgXY] found x y
   set tap [pick_tap $tree_buffers $x $y [expr {$arrival - $advance - 18.0}] 60.0]

@@ -27,9 +27,16 @@ puts [format "flow: shift mode before repair: hold WNS %.1f ps, TNS %.1f ps; set
   [sta::worst_slack -min] [sta::total_negative_slack -min] [sta::worst_slack -max]]
 
 # Record the cells that stay
+# Fixed cells (macros, taps) are left out, so that the locking below does
+# not leave them merely placed.
 set kept {}
+set fixed {}
 foreach inst [$block getInsts] {
-  dict set kept [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set kept [$inst getName] [[$inst getMaster] getName]
+  } else {
+    dict set fixed [$inst getName] 1
+  }
 }
 
 # Repair hold
@@ -52,11 +59,15 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+check_macros
 
 # List the nets whose pins changed
 set touched {}
 set added 0
 foreach inst [$block getInsts] {
+  if {[dict exists $fixed [$inst getName]]} {
+    continue
+  }
   if {[dict exists $kept [$inst getName]] && [dict get $kept [$inst getName]] eq [[$inst getMaster] getName]} {
     continue
   }

@@ -173,6 +173,7 @@ foreach flavour {L R SL} {
 }
 filler_placement $fillers
 check_placement -verbose
+check_macros
 global_connect
 check_supply_pins
 save_stage 9_eco

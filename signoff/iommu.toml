@@ -49,6 +49,48 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# Fixed read attributes (Autunite-IOMMU interface, AXI4 read manager port):
+# one 32-byte INCR beat at a 32-byte aligned address, normal non-cacheable
+# bufferable data, non-secure and unprivileged. ARID[4] is 0 because
+# MISS_CONTEXTS = 16 numbers the reads 0 to 15.
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+         "m_axi_arid[4]", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_arlock",
+         "m_axi_arcache", "m_axi_arprot", "m_axi_arqos", "m_axi_arregion"]
+reason = "AXI4 read attributes that the interface fixes, and the unused top ARID bit at 16 contexts"
+
+# Inputs that the interface ignores: the reserved bits [11:2] and [63:52] of
+# each of the four 64-bit TCE lanes of a read beat, RLAST (one beat, not
+# checked), RRESP[0] (SLVERR and DECERR both end the walk, EXOKAY is OKAY),
+# and the AXI4-Lite protection bits and byte-offset address bits.
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rdata[2]", "m_axi_rdata[3]", "m_axi_rdata[4]", "m_axi_rdata[5]", "m_axi_rdata[6]",
+         "m_axi_rdata[7]", "m_axi_rdata[8]", "m_axi_rdata[9]", "m_axi_rdata[10]", "m_axi_rdata[11]",
+         "m_axi_rdata[52]", "m_axi_rdata[53]", "m_axi_rdata[54]", "m_axi_rdata[55]", "m_axi_rdata[56]",
+         "m_axi_rdata[57]", "m_axi_rdata[58]", "m_axi_rdata[59]", "m_axi_rdata[60]", "m_axi_rdata[61]",
+         "m_axi_rdata[62]", "m_axi_rdata[63]",
+         "m_axi_rdata[66]", "m_axi_rdata[67]", "m_axi_rdata[68]", "m_axi_rdata[69]", "m_axi_rdata[70]",
+         "m_axi_rdata[71]", "m_axi_rdata[72]", "m_axi_rdata[73]", "m_axi_rdata[74]", "m_axi_rdata[75]",
+         "m_axi_rdata[116]", "m_axi_rdata[117]", "m_axi_rdata[118]", "m_axi_rdata[119]", "m_axi_rdata[120]",
+         "m_axi_rdata[121]", "m_axi_rdata[122]", "m_axi_rdata[123]", "m_axi_rdata[124]", "m_axi_rdata[125]",
+         "m_axi_rdata[126]", "m_axi_rdata[127]",
+         "m_axi_rdata[130]", "m_axi_rdata[131]", "m_axi_rdata[132]", "m_axi_rdata[133]", "m_axi_rdata[134]",
+         "m_axi_rdata[135]", "m_axi_rdata[136]", "m_axi_rdata[137]", "m_axi_rdata[138]", "m_axi_rdata[139]",
+         "m_axi_rdata[180]", "m_axi_rdata[181]", "m_axi_rdata[182]", "m_axi_rdata[183]", "m_axi_rdata[184]",
+         "m_axi_rdata[185]", "m_axi_rdata[186]", "m_axi_rdata[187]", "m_axi_rdata[188]", "m_axi_rdata[189]",
+         "m_axi_rdata[190]", "m_axi_rdata[191]",
+         "m_axi_rdata[194]", "m_axi_rdata[195]", "m_axi_rdata[196]", "m_axi_rdata[197]", "m_axi_rdata[198]",
+         "m_axi_rdata[199]", "m_axi_rdata[200]", "m_axi_rdata[201]", "m_axi_rdata[202]", "m_axi_rdata[203]",
+         "m_axi_rdata[244]", "m_axi_rdata[245]", "m_axi_rdata[246]", "m_axi_rdata[247]", "m_axi_rdata[248]",
+         "m_axi_rdata[249]", "m_axi_rdata[250]", "m_axi_rdata[251]", "m_axi_rdata[252]", "m_axi_rdata[253]",
+         "m_axi_rdata[254]", "m_axi_rdata[255]",
+         "m_axi_rlast", "m_axi_rresp[0]",
+         "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+         "s_axil_arprot", "s_axil_awprot"]
+reason = "reserved TCE bits, RLAST, RRESP[0], and the AXI4-Lite protection and byte-offset bits, which the interface ignores"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
