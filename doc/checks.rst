@@ -216,3 +216,9 @@ Each check was seen to fail once on a copy of the placed database that was edite
      - One flip-flop without scan, and 3 scan flops on no chain
 
 A missing database failed both scripts, and a specification without a planned size failed the cell check.
+
+Checks of the final database
+----------------------------
+
+``make signoff`` runs ``checks/check_floorplan.py``, ``checks/check_cells.py`` and the scan shift simulation on ``build/flow/9_eco.odb`` after the sign-off run, and the GDS rule of the flow runs ``checks/check_layers.py`` on the stream before it is kept. In run 012 all four passed: the floorplan check 9 of 9 (utilization 51.47% at the floorplan), the cell check 3 of 3 (61,197 standard cells, +9.3% on the plan, 5.6% SLVT), the scan shift simulation on all 16 chains of the final netlist, and no shape on M8, M9, V7 or V8 in ``9_eco.gds``. The SDC sets no limit on clock-path slew, so no slew check at every clock pin is made here; the flow checks the clock-pin slew at the typical corner after the tree and after the ECO (60 ps, 38.7 ps in run 012), and sign-off's clocks check measures it as well.
+

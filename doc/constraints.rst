@@ -49,7 +49,7 @@ The modes are set by case analysis on ``test_mode`` and ``scan_en``. The case an
      - 1
      - The multiplexers pass ``scan_clk`` to both trees. Flip-flops load their scan inputs and the clock gates are open.
 
-The scan inputs (SI) of the SDFH flip-flops keep their setup and hold checks in the functional mode, because the Liberty view puts no condition on them. The flow therefore repairs hold on the shift paths with the functional file alone.
+The scan inputs (SI) of the SDFH flip-flops keep their setup and hold checks in the functional mode, because the Liberty view puts no condition on them. The flow therefore repairs hold on the shift paths with the functional file. The first whole sign-off run (run 010) still found hold misses of up to 4 ps in shift mode alone, on ports timed against ``scan_clk`` and on a scan input, so the flow's ECO reads ``iommu_shift.sdc`` in a session of its own (``flow/9_1_shift_hold.tcl``) and repairs hold there as well.
 
 Paths between core_clk and cfg_clk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,7 +133,7 @@ The files hold no false path, multicycle path, disabled arc or clock group. The 
 Reading the files
 ~~~~~~~~~~~~~~~~~
 
-The flow reads ``iommu_func.sdc`` in synthesis and in every stage of its own. ORFS takes the ABC clock period from the first ``-period`` in the file, which is the 1000 ps of ``core_clk``. Before the clock tree, ``at_mean_arrival`` returns ``-clock`` alone. Between the clock tree and timing repair, set ``::clock_tree_built`` to 1 and read the file again, so that the port delays move to the reference pins. Sign-off reads both files, one mode at a time, as they stand.
+The flow reads ``iommu_func.sdc`` in synthesis and in every stage of its own, and ``iommu_shift.sdc`` in the shift-mode hold repair of its ECO. ORFS takes the ABC clock period from the first ``-period`` in the file, which is the 1000 ps of ``core_clk``. Before the clock tree, ``at_mean_arrival`` returns ``-clock`` alone. Between the clock tree and timing repair, set ``::clock_tree_built`` to 1 and read the file again, so that the port delays move to the reference pins. Sign-off reads both files, one mode at a time, as they stand.
 
 In the shift mode, OpenSTA passes no rising edge through an ``ICGx1`` cell whose SE pin is held at 1, so OpenROAD leaves the registers behind the clock gates untimed. Sign-off times them. To time them in OpenROAD, remove the case analysis on ``scan_en`` after reading the shift file (``unset_case_analysis [get_ports scan_en]``). This times the functional and scan inputs of every flip-flop, which covers the shift paths.
 

@@ -64,7 +64,7 @@ First review
      - With one source point per bump, the static drop had almost no margin against 3%.
      - moderate
      - Every M7 strap under a 16 um pad is a source point, and the M7 strap pitch is aligned with the 50 um bump grid.
-     - sign-off ir check (not yet run)
+     - sign-off ir check, run 012: VDD 2.73%, VSS 3.58% at the walk cache, open
    * - R11
      - A single response register with a registered ready halves the response rate.
      - moderate

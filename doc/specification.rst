@@ -220,9 +220,9 @@ The lengths follow from the handshake. The cfg domain samples ``core_rst_n`` onl
 RTL freeze
 ----------
 
-The RTL under ``rtl/`` is frozen. The first routed layout and the whole sign-off run on it (run 010 in the runs table) called for no RTL change: its misses were a router marker between two abutted macros, a name clash in the flow's clock nets, a few picoseconds of setup and hold and five pins 1% over the slew limit, all mended in the flow. Sign-off's coverage check stands at 99.4% of lines and 99.0% of branches, against its bars of 90%, with no exclusion, and runs in CI.
+The RTL under ``rtl/`` is frozen. The first routed layouts and the whole sign-off runs on them (runs 010 and 012 in the runs table) called for no RTL change. Their misses came from the flow: a name clash in the clock nets, a gated register that the clock stage moved onto an ungated tap, macros left unfixed by an ECO step, slew and hold without repair after routing, all mended in the flow. What stays open is listed in ``signoff/pending``: 11.5 ps of setup on the enables of the pending entries' clock gates, 1.1 ps of shift-mode hold on AXI4-Lite inputs, 3.58% of VSS drop at the walk cache, and the marker between the abutted walk-cache macros. The setup miss is the one that may call for an RTL change (a registered enable for those gates); that change is not made, and would need its reason written here. Sign-off's coverage check stands at 99.4% of lines and 99.0% of branches, against its bars of 90%, with no exclusion, and runs in CI (``make ci``).
 
-The final outline that the 52% starting utilization gives is a die of 216.864 x 144.720 um (31,385 um2) with a core of 212.544 x 140.400 um (29,841 um2).
+The final outline that the 52% starting utilization gives is a die of 216.864 x 144.720 um (31,385 um2) with a core of 212.544 x 140.400 um (29,841 um2). The utilization measured at the floorplan is 51.47% (run 012).
 
 A later RTL change needs a reason from a report, a review finding or a failing test, and is listed here with that reason. None has been made since the freeze.
 

@@ -21,3 +21,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 010-first-signoff,sign-off,-3.0,-4.8,-8.4,0,1,9118,65610
 011-walk-gap-0.54um,detailed placement,-43.2,-7653,,,,,
 011-walk-gap-48nm,detailed placement,-42.7,-8818,,,,,
+012-make-signoff,sign-off,-11.5,-35.9,0.9,0,1,9141,65917
