@@ -4,7 +4,7 @@ Autunite-IOMMU is the I/O address translation unit of one PCIe Gen5 x16 stack of
 
 ![Routed layout, run 012](runs/012-routed.png)
 
-**Status: not signed off.** The RTL is frozen. The block is routed at full size and streamed to GDS, and the whole sign-off run in both modes (func and shift, slow, typical and fast corners) has been made on that GDS by `make signoff` in a clean clone (run 012: a full build, then a rebuild from the clock-tree stage after three flow fixes that the first sign-off run called for). Sign-off passed 25 of its checks, among them function, coverage, mutants, gate-level simulation on the final netlist, equivalence with the RTL and with synthesis, structure, crossings, clocks, electrical rules, DRC, LVS, power and the grid. Three checks fail, and each item is listed in `signoff/pending` with its figure and cause, so the run ends `SIGNOFF OPEN iommu (not signed off): 25 passed; open: routing, ir, slack`:
+**Status: not signed off.** The RTL is frozen. The block is routed at full size and streamed to GDS, and the whole sign-off run in both modes (func and shift, slow, typical and fast corners) has been made on that GDS by `make signoff` in a clean clone (run 012: a full build, then a rebuild from the clock-tree stage after three flow fixes that the first sign-off run called for). Sign-off passed 25 of its checks, among them function, coverage, mutants, gate-level simulation on the final netlist, equivalence with the RTL and with synthesis, structure, crossings, clocks, electrical rules, DRC, LVS, power and the grid. Three checks fail on four items, and each item is listed in `signoff/pending` with its figure and cause, so the run ends `SIGNOFF OPEN iommu (not signed off): 25 passed; open: routing, ir, slack`:
 
 - setup at the slow corner, -11.5 ps on 6 endpoints: the cache ways' read data into the enables of the pending entries' clock gates;
 - hold in shift mode at the fast corner, -1.1 ps on 4 AXI4-Lite inputs timed against `scan_clk`;
