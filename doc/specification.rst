@@ -141,7 +141,7 @@ The first synthesis, at 24 contexts, gave 62,391 cells, well above the 48,000 pl
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle with its long edges north and south. The core is sized from the synthesized cell and macro area at 52% utilization, and sits 2.16 um inside the die on every side, so that rows, M2 tracks and the macros' M4 pins stay on their grids. At 16 contexts this gives a die of 216.864 x 144.720 um and a core of 212.544 x 140.400 um.
+The outline is a 3:2 rectangle with its long edges north and south, fixed at RTL freeze as a die of 216.864 x 144.720 um (31,385 um2) and a core of 212.544 x 140.400 um. It was derived from the synthesized cell and macro area A at 52% utilization. With the core 2.16 um (m) inside the die on every side, so that rows, M2 tracks and the macros' M4 pins stay on their grids, a die of height h and width 1.5 h has a core area of (1.5 h - 2m)(h - 2m), which is set equal to A / 0.52 and solved for h. The height is then rounded to 2.16 um (8 rows) and the width to 0.432 um. The floorplan stage takes the outline as fixed figures, so that a later netlist change does not move the die, and it reports the utilization that the netlist gives in that core. The floorplan check holds that utilization to 52% within its tolerance.
 
 All eight macros stand in one row along the north edge, flush with it. A macro's pins are on its left edge in M4, so each macro is placed unrotated (R0, pins facing west) or mirrored (MY, pins facing east), and every pin edge faces a logic channel of at least 12 um.
 

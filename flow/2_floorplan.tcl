@@ -19,18 +19,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "flow: cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
-# Size the outline at 52% utilization and 3:2
-# The core sits 2.16 um inside the die on every side, so the outer rails and
-# their vias stay within the die. That margin and the core height are
-# multiples of 2.16 um (8 rows, 45 M4 tracks), so rows line up with the M2
-# tracks and the macros' M4 pins stay on track when flush with the core's
-# north edge. The die height solves 1.5 h^2 - 5 m h + 4 m^2 = core area.
-set utilization 0.52
+# Set the frozen outline
+# The outline was sized at RTL freeze from the synthesized cell and macro
+# area at 52% utilization and 3:2, and is now fixed, so that a netlist change
+# no longer moves the die. The core sits 2.16 um inside the die on every
+# side, so the outer rails and their vias stay within the die. That margin
+# and the core height are multiples of 2.16 um (8 rows, 45 M4 tracks), so
+# rows line up with the M2 tracks and the macros' M4 pins stay on track when
+# flush with the core's north edge.
+set die_width 216.864
+set die_height 144.720
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(5 * $margin + sqrt($margin * $margin + 6 * $core_area)) / 3}]
-set die_height [expr {2.16 * round($die_height / 2.16)}]
-set die_width [expr {0.432 * round(1.5 * $die_height / 0.432)}]
 set core_left $margin
 set core_right [expr {$die_width - $margin}]
 set core_top [expr {$die_height - $margin}]
@@ -40,9 +39,9 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
-puts [format "flow: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
-  $die_width $die_height $width $height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+puts [format "flow: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%% (started at 52%%)" \
+  $die_width $die_height $width $height $utilization]
 
 # Find the macros
 proc find_macros {master_name pattern count} {

@@ -90,3 +90,8 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: die 216.864 x 144.720 um from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31390
