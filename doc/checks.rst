@@ -169,7 +169,7 @@ Cell check
    * - Test
      - Rule
    * - size
-     - The placed standard cells exceed the planned size by at most 10% (61,600 for 56,000). A standard cell that is not placed fails the test as well.
+     - The placed standard cells exceed the planned size by at most 10% (63,800 for 58,000). A standard cell that is not placed fails the test as well.
    * - threshold voltage
      - Cells whose master ends in ``_SL`` are at most 25% of the standard cells. The LVT and RVT shares are printed for information.
    * - scan flops

@@ -128,6 +128,8 @@ Clocks and modes
 
 There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0 and each domain runs on its own clock. In ``shift``, both are 1, and two clock multiplexers (``iommu_clock_mux``) drive both domains from ``scan_clk``. Each domain has its own scan chains, so no chain crosses from one domain's clock tree to the other's. Clock gates are ICG cells behind ``iommu_clock_gate``, whose test enable is ``scan_en``.
 
+The clock trees are built to one mean arrival per clock, with three planned offsets. The SRAM clocks arrive 30 ps early, which their read paths need. A register that launches many failing paths may be clocked up to 60 ps early, as far as its own input slack allows. A register or clock gate that still captures a path under 20 ps of slack after the clock stage's setup repair is clocked late by a short chain of SLVT buffers ahead of its clock pin, up to 60 ps and only as far as the paths that it launches keep 20 ps. This applies to the merge-or-allocate decision, whose path runs from the cache ways' read data through the tag compare and the hit logic to the miss contexts' count and state registers and to the clock gate enables of the contexts and the pending entries. It must complete in the cycle of the lookup, so it cannot be pipelined, and the registers that it writes launch paths with 40 ps to 600 ps to spare. Hold on the delayed clock pins is repaired with the rest of the design. The delays are ordinary clock skew, timed by sign-off like any other, and no timing exception is involved.
+
 Resets
 ------
 
@@ -136,7 +138,7 @@ Both resets are synchronous and active low. Each domain registers its own reset 
 Size
 ----
 
-The first synthesis, at 24 contexts, gave 62,391 cells, well above the 48,000 placed instances that the block was planned at. ``MISS_CONTEXTS`` is therefore set to 16, the smallest accepted count, which gave 53,508 cells (7,005 um2 of standard cells beside 8,096 um2 of macros) and 53,737 placed standard cells after repair (runs 002 and 005 in the runs table). The planned size is corrected to about 56,000 instances once the clock tree and hold repair are added. The largest units are the miss contexts with their comparators, the replacement state (1,024 valid bits and 768 pseudo-LRU bits with their per-set update logic), the pending buffer and the walk engine's per-context slots.
+The first synthesis, at 24 contexts, gave 62,391 cells, well above the 48,000 placed instances that the block was planned at. ``MISS_CONTEXTS`` is therefore set to 16, the smallest accepted count, which gave 53,508 cells (7,005 um2 of standard cells beside 8,096 um2 of macros) and 53,737 placed standard cells after repair (runs 002 and 005 in the runs table). The planned size is corrected to about 56,000 instances once the clock tree and hold repair are added, and to about 58,000 instances for closure. The closure adds chains of late clock buffers ahead of the registers of the merge-or-allocate decision (Clocks and modes) and hold buffers for a hold margin of 8 ps after routing, where 5 ps had left the design 1.1 ps short. At global route the late clocking added about 480 cells over run 012 (65,611 cells), and an 8 ps hold margin needed about 900 buffers on the final database of run 012. The largest units are the miss contexts with their comparators, the replacement state (1,024 valid bits and 768 pseudo-LRU bits with their per-set update logic), the pending buffer and the walk engine's per-context slots.
 
 Floorplan
 ---------
@@ -170,7 +172,7 @@ All eight macros stand in one row along the north edge, flush with it. A macro's
      - MY
      - 12 um east, to the core edge
 
-The two walk-cache ways abut. The lowest pin of the upper way lies 48 nm above its edge, and the lower way's blockage counts as wide metal, which needs 72 nm, so the abutted ways leave one M4 spacing marker between two macro shapes, which no routing can mend. A gap of 48 nm or 0.54 um mends it, but in trials each changed the global placement enough to lose about 40 ps of setup at placement, on the paths from the cache ways through the hit logic to the miss contexts' counts. The gap waits for a placement that holds its timing under such changes, and the marker is listed as open.
+The two walk-cache ways stand one M4 pitch (48 nm) apart. The lowest pin of the upper way lies 48 nm above its edge, and the lower way's blockage counts as wide metal, which needs 72 nm of spacing, so abutted ways would leave a spacing error between two macro shapes that no routing can mend. In the first trials (run 011) the gap moved the global placement enough to lose about 40 ps of setup at placement, on the paths from the cache ways through the hit logic to the miss contexts. The clock stage now clocks the capture registers of those paths late where their own outputs have room (Clocks and modes), which gives the placement the margin to take such a change.
 
 The ways are 84 um tall, which leaves a south band of 56.4 um free of macros for the request, response and AXI4 pins and their escapes. The intake, the lookup pipeline, the contexts and the pending buffer are placed there by the placer, and the walk engine settles in the east below its macros. The channels in front of the macro pins are held to half density during global placement, so that the M4 escapes of the pins find room, and the limit is removed before detailed placement. A 1 um ring around each macro is kept free of cells.
 

@@ -108,12 +108,9 @@ set configuration_gap_west [expr {$x + $routing_width}]
 
 # Stack the walk cache in the north-east corner, pins facing the east channel
 # The lowest pin of the upper way lies 48 nm above its edge, and the lower
-# way's blockage is wide metal, which wants 72 nm, so abutted ways leave one
-# M4 spacing marker. A gap of 48 nm or 0.54 um mends it, but each changed
-# the global placement enough to lose 40 ps of setup at placement (see the
-# runs table), so the ways stay abutted until the placement is made robust
-# to such changes.
-set walk_gap 0.0
+# way's blockage counts as wide metal, which wants 72 nm of spacing, so the
+# lower way stands one M4 pitch (48 nm) below the upper one.
+set walk_gap 0.048
 set x [expr {$core_right - $channel - $walk_width}]
 place_macro -macro_name [lindex $walk_ways 0] \
   -location [list $x [expr {$core_top - $walk_height}]] -orientation MY

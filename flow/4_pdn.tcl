@@ -19,6 +19,33 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.956 -pitch 5.0 -offset 1.0
+
+# Add VSS straps over the walk cache
+# The walk cache fills the north-east corner, 21 um north of its nearest VSS
+# bumps, and its ground current ran down only three M7 straps. One more VSS
+# strap midway between each pair of core straps across its width takes that
+# current to the bump row. The two western ones lie under the VSS pads of
+# that column, so those pads cover five straps.
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set walk_left {}
+set walk_right {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+    lappend walk_left [expr {double([[$inst getBBox] xMin]) / $dbu}]
+    lappend walk_right [expr {double([[$inst getBBox] xMax]) / $dbu}]
+  }
+}
+if {[llength $walk_left] == 0} {
+  error "flow: no fakeram7_128x64 for the walk cache straps"
+}
+set walk_offset [expr {2.25 + 2.5 * ceil(([tcl::mathfunc::min {*}$walk_left] - $core_left - 2.25) / 2.5)}]
+set walk_straps [expr {int(([tcl::mathfunc::max {*}$walk_right] - $core_left - $walk_offset) / 2.5) + 1}]
+add_pdn_stripe -grid core -layer M7 -nets VSS -width 0.544 -pitch 2.5 -offset $walk_offset \
+  -number_of_straps $walk_straps
+puts [format "flow: %d VSS straps over the walk cache from x %.2f um" $walk_straps \
+  [expr {$core_left + $walk_offset}]]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

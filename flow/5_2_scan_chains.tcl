@@ -5,16 +5,17 @@ load_stage 5_1_global_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Collect the flops behind one clock port
+# Collect the flops behind one clock port with their clock gates
 # The walk follows the clock multiplexer, the clock gates (CLK to GCLK) and
-# any buffer or inverter, and stops at flop and macro clock pins.
+# any buffer or inverter, and stops at flop and macro clock pins. Each flop
+# is returned with the last clock gate above it, or with "ungated".
 proc clock_domain_flops {port} {
   set block [ord::get_db_block]
   set flops {}
   set seen {}
-  set pending [list [[$block findBTerm $port] getNet]]
+  set pending [list [list [[$block findBTerm $port] getNet] ungated]]
   while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net gate
     set pending [lrange $pending 1 end]
     if {[dict exists $seen [$net getName]]} {
       continue
@@ -34,15 +35,19 @@ proc clock_domain_flops {port} {
         if {$pin ne "CLK"} {
           error "flow: $port reaches [$inst getName]/$pin as data"
         }
-        lappend flops $inst
+        lappend flops [list $inst $gate]
         continue
       }
-      if {[string match ICG* [$master getName]] && $pin ne "CLK"} {
-        continue
+      set below $gate
+      if {[string match ICG* [$master getName]]} {
+        if {$pin ne "CLK"} {
+          continue
+        }
+        set below [$inst getName]
       }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
+          lappend pending [list [$output getNet] $below]
         }
       }
     }
@@ -50,17 +55,26 @@ proc clock_domain_flops {port} {
   return $flops
 }
 
-# Sort flops into chains by location
+# Sort flops into chains by location and clock gate
 # The domain is cut into vertical stripes of equal flop count, one chain a
 # stripe, and each stripe is walked north to south in 2.16 um bands that
-# alternate direction.
+# alternate direction. A shift path that leaves its clock gate group has
+# launch and capture clocks on separate branches, whose derate clock
+# reconvergence does not take back. Such paths made 817 of the 841 scan
+# inputs under 8 ps of hold slack in run 012. Each next flop is therefore the
+# nearest of the next 24 in the walk, with a change of clock gate counted
+# as 6 um more, and a flop left 48 places behind is taken at once.
 proc order_chains {flops chain_count} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set band [expr {round(2.16 * $dbu)}]
+  set penalty [expr {6.0 * $dbu}]
+  set window 24
+  set lag 48
   set located {}
-  foreach inst $flops {
+  foreach entry $flops {
+    lassign $entry inst gate
     lassign [$inst getLocation] x y
-    lappend located [list $inst $x $y]
+    lappend located [list $inst $x $y $gate]
   }
   set located [lsort -integer -index 1 $located]
   set chains {}
@@ -70,14 +84,47 @@ proc order_chains {flops chain_count} {
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
     set keyed {}
     foreach entry [lrange $located $first $last] {
-      lassign $entry inst x y
+      lassign $entry inst x y gate
       set row [expr {-($y / $band)}]
       set along [expr {$row % 2 == 0 ? $x : -$x}]
-      lappend keyed [list $inst $row $along]
+      lappend keyed [list $inst $row $along $x $y $gate]
     }
     set keyed [lsort -integer -index 2 $keyed]
     set keyed [lsort -integer -index 1 $keyed]
-    lappend chains [lmap entry $keyed {lindex $entry 0}]
+
+    # Pick each next flop from the window ahead
+    set pending {}
+    set position 0
+    foreach entry $keyed {
+      lappend pending [concat $entry $position]
+      incr position
+    }
+    set order {}
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend order [lindex $current 0]
+    set reached 0
+    while {[llength $pending] > 0} {
+      lassign $current inst row along x y gate
+      set pick 0
+      if {[lindex $pending 0 6] >= $reached - $lag} {
+        set best_cost ""
+        set limit [expr {min($window, [llength $pending])}]
+        for {set index 0} {$index < $limit} {incr index} {
+          lassign [lindex $pending $index] other_inst other_row other_along other_x other_y other_gate
+          set cost [expr {abs($other_x - $x) + abs($other_y - $y) + ($other_gate eq $gate ? 0 : $penalty)}]
+          if {$best_cost eq "" || $cost < $best_cost} {
+            set best_cost $cost
+            set pick $index
+          }
+        }
+      }
+      set current [lindex $pending $pick]
+      set pending [lreplace $pending $pick $pick]
+      set reached [expr {max($reached, [lindex $current 6])}]
+      lappend order [lindex $current 0]
+    }
+    lappend chains $order
   }
   return $chains
 }
@@ -85,6 +132,15 @@ proc order_chains {flops chain_count} {
 # Split the 16 chains between the domains
 set core_flops [clock_domain_flops core_clk]
 set cfg_flops [clock_domain_flops cfg_clk]
+set gate_of {}
+foreach {domain flops} [list core_clk $core_flops cfg_clk $cfg_flops] {
+  foreach entry $flops {
+    dict set gate_of [[lindex $entry 0] getName] [lindex $entry 1]
+  }
+  set gates [lsort -unique [lmap entry $flops {lindex $entry 1}]]
+  set ungated [llength [lsearch -all -exact -index 1 $flops ungated]]
+  puts "flow: $domain has [expr {[llength $gates] - ($ungated > 0)}] clock gate groups and $ungated ungated flops"
+}
 set flop_count 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -155,15 +211,19 @@ foreach entry $chains {
   }
   [free_scan_output "scan_out\[$index\]"] connect $source
   set length 0
+  set changes 0
   set previous [lindex $chain 0]
   foreach inst $chain {
     lassign [$previous getLocation] x1 y1
     lassign [$inst getLocation] x2 y2
     set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {[dict get $gate_of [$inst getName]] ne [dict get $gate_of [$previous getName]]} {
+      incr changes
+    }
     set previous $inst
   }
-  puts [format "flow: chain %d %s %d flops, %.0f um between flops" \
-    $index $domain [llength $chain] [expr {double($length) / $dbu}]]
+  puts [format "flow: chain %d %s %d flops, %.0f um between flops, %d clock gate changes" \
+    $index $domain [llength $chain] [expr {double($length) / $dbu}] $changes]
   lappend description [dict create index $index clock $domain \
     scan_in "scan_in\[$index\]" scan_out "scan_out\[$index\]" \
     length [llength $chain] inversions [llength $chain] \

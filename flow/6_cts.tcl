@@ -473,6 +473,89 @@ report_routed_stage 6_cts_before_repair
 # Repair setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 10
+
+# Clock the failing capture registers late
+# What repair leaves is the macro read through the tag compare and the hit
+# logic into the miss contexts and into the pending entries' clock gates
+# (run 012). Each register or gate that still captures a path under 20 ps
+# gets a chain of SLVT buffers before its clock pin, as long as the paths
+# it launches (through its flops, for a gate) keep 20 ps. The margin covers
+# the global route's wires, which took 35 ps from this stage's estimate
+# before their own repair in the first trial of this step.
+# Gates go first, so that a flop behind a delayed gate is judged on the
+# delayed clock. Hold on the delayed pins is repaired below.
+set late_margin 20.0
+set late_stage 18.0
+set late_count 0
+proc late_candidates {margin kinds} {
+  set needs {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set ref [get_property $cell ref_name]
+    set pin_name [get_property $pin lib_pin_name]
+    if {("gate" in $kinds && [string match ICG* $ref] && $pin_name eq "ENA")
+        || ("flop" in $kinds && [string match SDFH* $ref] && $pin_name eq "D")} {
+      set need [expr {$margin - [get_property $path slack]}]
+      set name [get_full_name $cell]
+      if {![dict exists $needs $name] || [dict get $needs $name] < $need} {
+        dict set needs $name $need
+      }
+    }
+  }
+  return $needs
+}
+
+foreach kind {gate flop} {
+  estimate_parasitics -placement
+  set needs [late_candidates $late_margin $kind]
+  set delayed 0
+  dict for {name need} $needs {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    if {$kind eq "gate"} {
+      set outputs [lmap pin [sinks_below $inst] {get_pins [get_full_name [get_cells -of_objects $pin]]/QN}]
+      set clock_pin [$inst findITerm CLK]
+    } else {
+      set outputs [list [get_pins $name/QN]]
+      set clock_pin [$inst findITerm CLK]
+    }
+    set output_slack 1e9
+    foreach pin $outputs {
+      set output_slack [expr {min($output_slack, [get_property $pin slack_max])}]
+    }
+    set delay [expr {min($need, $output_slack - $late_margin, 60.0)}]
+    if {$delay < 0.5 * $late_stage} {
+      puts [format "flow: %s needs %.1f ps, its outputs have %.1f ps" $name $need $output_slack]
+      continue
+    }
+    set stages [expr {max(1, int(round($delay / $late_stage)))}]
+    lassign [$clock_pin getAvgXY] found x y
+    set net [$clock_pin getNet]
+    $clock_pin disconnect
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_SL] clock_late_$late_count]
+      set output [odb::dbNet_create $block clock_late_${late_count}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $output
+      incr late_count
+    }
+    $clock_pin connect $net
+    puts [format "flow: %s %s needs %.1f ps, outputs have %.1f ps, %d late buffers" \
+      $kind $name $need $output_slack $stages]
+    incr delayed
+  }
+  puts "flow: $delayed of [dict size $needs] failing ${kind}s clocked late"
+}
+estimate_parasitics -placement
+report_clock_tree 6_cts_late
+repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

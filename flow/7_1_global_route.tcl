@@ -37,10 +37,12 @@ estimate_parasitics -global_routing
 report_routed_stage 7_1_before_repair
 
 # Repair on the routed parasitics
-# Only the nets of changed cells are routed again.
+# Only the nets of changed cells are routed again. The 10 ps setup margin
+# covers the detailed route and its extraction, which took 5.3 ps from the
+# global route's estimate in run 012.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -skip_last_gasp -max_passes 5
+repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_1_congestion_repair.rpt

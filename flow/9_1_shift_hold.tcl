@@ -23,6 +23,12 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_constraints
+
+# Free the scan enable
+# With scan_en held at 1, the timer passes no clock through the clock gates,
+# so every gated register went untimed here, and the AXI4-Lite inputs into
+# the gated cfg registers were left 1.1 ps short of hold (run 012).
+free_scan_enable
 puts [format "flow: shift mode before repair: hold WNS %.1f ps, TNS %.1f ps; setup WNS %.1f ps" \
   [sta::worst_slack -min] [sta::total_negative_slack -min] [sta::worst_slack -max]]
 

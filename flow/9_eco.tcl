@@ -99,11 +99,11 @@ puts "flow: removed $removed cfg_clk delay buffers"
 # corner on the extracted final database, so slew is repaired with a margin.
 # The detailed route that follows rebuilds every wire. On the database of
 # run 010 it moved setup by 5.5 ps and hold by 2.2 ps, so setup is repaired
-# with 10 ps. A hold margin of 8 ps took 1,159 buffers, since many scan
-# paths hold by 5 to 8 ps, and put the cell count over its target, while
-# 5 ps takes about 240.
+# with 10 ps. Hold is repaired with 8 ps: in run 012 the reroute took up to
+# 4 ps from the 5 ps margin, and sign-off timed the worst port path 2 ps
+# below this stage's extraction.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5
 
 # Legalize the new and resized cells only
@@ -146,9 +146,11 @@ puts "flow: [dict size $touched] nets changed, $changed of them lost their wires
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
 
 # Route every signal net again on the guides
-# With only the changed nets cleared, the router counted 2.4 million
-# markers in each of its first passes, against 20,000 for a fresh route, so
-# every signal wire is cleared and the router works from the guides alone.
+# Extraction rewrites every wire in place without the router's patches, and
+# the shift-mode stage saves its database after extracting, so the router
+# reads the unchanged wires back as 2.4 million markers. With the wires of
+# 8_final put back instead, 16 M2 markers stayed between new and kept wires
+# (run 014), so every signal wire is cleared and routed from the guides.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

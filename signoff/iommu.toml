@@ -157,6 +157,8 @@ sources.VSS = [
   ["M7", 138.160, 9.860],
   ["M7", 133.160, 9.860],
   ["M7", 128.160, 9.860],
+  ["M7", 189.410, 9.860],
+  ["M7", 186.910, 9.860],
   ["M7", 188.160, 9.860],
   ["M7", 183.160, 9.860],
   ["M7", 178.160, 9.860],
@@ -169,6 +171,8 @@ sources.VSS = [
   ["M7", 138.160, 59.860],
   ["M7", 133.160, 59.860],
   ["M7", 128.160, 59.860],
+  ["M7", 189.410, 59.860],
+  ["M7", 186.910, 59.860],
   ["M7", 188.160, 59.860],
   ["M7", 183.160, 59.860],
   ["M7", 178.160, 59.860],
@@ -181,6 +185,8 @@ sources.VSS = [
   ["M7", 138.160, 109.860],
   ["M7", 133.160, 109.860],
   ["M7", 128.160, 109.860],
+  ["M7", 189.410, 109.860],
+  ["M7", 186.910, 109.860],
   ["M7", 188.160, 109.860],
   ["M7", 183.160, 109.860],
   ["M7", 178.160, 109.860],
