@@ -9,6 +9,7 @@ all: place
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/views.mk
 -include protocol/model.mk
 -include tests/scan/scan.mk
 
@@ -49,7 +50,9 @@ ci: signoff-function xcheck scan_chains signoff-early check-placement
 SIGNOFF_DB := $(FLOW_BUILD)/9_eco.odb
 signoff: $(FLOW_BUILD)/9_eco.gds
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/iommu || status=1; \
+	$(MAKE) --no-print-directory check-model || status=1; \
 	$(PYTHON_EXE) checks/check_floorplan.py $(SIGNOFF_DB) || status=1; \
 	$(PYTHON_EXE) checks/check_cells.py $(SIGNOFF_DB) || status=1; \
 	$(MAKE) --no-print-directory scan-sim DB=$(SIGNOFF_DB) || status=1; \

@@ -1,0 +1,387 @@
+Autunite-IOMMU integration notes
+================================
+
+Autunite-IOMMU (``iommu``) is a hard block of the host bridge, one for each PCIe Gen5 x16 stack, and the processor carries eight copies. It is built on ASAP7 with the reduced M1 to M7 stack and runs at 1.0 GHz. This page gives what you need to place, feed, clock, reset and test it. The ports and their protocols are in the Autunite-IOMMU interface, and the timing constraints in Autunite-IOMMU constraints.
+
+Every measured figure here comes from the routed design of run 012 in the runs table, and the tables are updated from a later run. Run 012 is not signed off. It misses setup at the slow corner by 11.5 ps, shift-mode hold at the fast corner by 1.1 ps and the VSS drop limit (3.58% against 3%), and it leaves one router marker between the two walk-cache macros. Each of these items is listed in ``signoff/pending``.
+
+Outline
+-------
+
+Coordinates are in um from the block's origin, which is the lower-left corner of the die, with the block unrotated (R0).
+
+.. list-table:: Outline, run 012
+   :header-rows: 1
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+     - Size
+   * - Die
+     - 0.000, 0.000
+     - 216.864, 144.720
+     - 216.864 x 144.720 um, 31,385 um2
+   * - Core
+     - 2.160, 2.160
+     - 214.704, 142.560
+     - 212.544 x 140.400 um, 29,841 um2
+
+The block uses every routing layer of the product, M1 to M7, for its signals and its power grid, so no chip wiring can cross it and you must route around it. It has no shape on V7, M8, V8 or M9. Every wire and pin of the block lies inside the die.
+
+The eight SRAM macros stand in one row along the north edge of the core. A 1 um ring around each macro is kept free of cells inside the block, and nothing of it reaches outside the die. The specification sets no keep-out outside the die. You must keep chip cells and wires out of the die box, and leave room beside the north and south edges for the M5 wires that reach the pins. The east and west edges have no pins.
+
+Pins
+----
+
+Every signal pin is on M5, 0.024 um wide and 0.096 um deep, with its outer edge on the die boundary and its centre on an M5 track (x = 0.012 + 0.048 n um). South pins span y = 0.000 to 0.096 um, north pins y = 144.624 to 144.720 um.
+
+The pin order file is the reference for the order of the pins. ``make views`` hands it over as ``iommu_pins.txt``, built from ``flow/iommu_pins.txt``, which the floorplan reads to place the pins. Each line gives the edge, the group and the port, west to east, with bit 0 of each bus first. The groups are summarised below.
+
+.. list-table:: Pin groups, west to east, run 012
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - Pin centres, x (um)
+     - Ports
+   * - south
+     - ``request``
+     - 103
+     - 2.172 to 43.788
+     - ``req_*``
+   * - south
+     - ``response``
+     - 65
+     - 44.172 to 70.284
+     - ``rsp_*``
+   * - south
+     - ``axi_read_address``
+     - 88
+     - 70.716 to 106.188
+     - ``m_axi_ar*``
+   * - south
+     - ``axi_read_data``
+     - 266
+     - 106.620 to 214.716
+     - ``m_axi_r*``
+   * - north
+     - ``axi_lite``
+     - 120
+     - 85.212 to 108.060
+     - ``s_axil_*``
+   * - north
+     - ``clock``
+     - 3
+     - 108.252 to 108.636
+     - ``core_clk``, ``cfg_clk``, ``scan_clk``
+   * - north
+     - ``reset``
+     - 2
+     - 108.828 to 109.020
+     - ``core_rst_n``, ``cfg_rst_n``
+   * - north
+     - ``test``
+     - 34
+     - 109.212 to 115.548
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+
+The 522 south pins are spread over the whole edge at a mean pitch of 0.408 um (212.544 um over 521 steps). Because each pin is moved to its nearest M5 track, the steps alternate between 0.384 and 0.432 um. The 159 north pins are 0.192 um apart, with the three clock pins at the middle of the edge (x = 108.432 um).
+
+Supply pins and bumps
+---------------------
+
+The VDD and VSS pins are the M7 straps of the power grid. They run north to south over the whole core, and the two rails alternate 2.5 um apart. The layers below them are described in the specification (Power grid).
+
+.. list-table:: M7 supply straps, run 012
+   :header-rows: 1
+
+   * - Rail
+     - Straps
+     - Centres, x (um)
+     - Pitch (um)
+     - Width (um)
+     - Extent, y (um)
+   * - VSS
+     - 43
+     - 3.160 + 5.0 n, n = 0 to 42
+     - 5.0
+     - 0.544
+     - 2.151 to 142.569
+   * - VDD
+     - 42
+     - 5.660 + 5.0 n, n = 0 to 41
+     - 5.0
+     - 0.544
+     - 2.151 to 142.569
+
+The static drop was signed off with the chip's bumps on the lattice below, which gives each rail a bump every 50 um in x and in y. Each bump is a 16 um pad on M7. It covers three straps of its rail, and sign-off feeds the rail at one point on each of them, at the bump's y. The bump script (``flow/backend_bumps.tcl``) lays the bumps out as follows:
+
+- Columns lie at x = 108.432 + 25 i and rows at y = 72.360 + 25 (j + 0.5), where the whole pad stays on the die (i = -4 to 4, j = -3 to 2).
+- A bump is placed wherever i + j is even, VDD in the rows of even j and VSS in the rows of odd j.
+- Each bump is moved in x to the centre of the nearest strap of its own rail whose pad stays on the die.
+
+.. list-table:: Bump centres, run 012
+   :header-rows: 1
+
+   * - Rail
+     - y (um)
+     - x (um)
+   * - VSS
+     - 9.860, 59.860, 109.860
+     - 33.160, 83.160, 133.160, 183.160
+   * - VDD
+     - 34.860, 84.860, 134.860
+     - 10.660, 60.660, 110.660, 160.660, 205.660
+
+This gives 15 VDD bumps with 45 source points and 12 VSS bumps with 36 source points, each point at x - 5, x and x + 5 um on the bump's row. The east column of VDD bumps is at 205.660 um, 45 um from its neighbour, because a pad on the strap at 210.660 um would overhang the east edge (210.660 + 8 = 218.660 um, beyond 216.864 um). The specification leaves the bump pitch and pad size for chip integration to confirm. You can keep this lattice, or run the drop again with your own bumps in the ``[power]`` sources of ``signoff/iommu.toml``. The bump script prints that table for any routed database (``FLOW_BUMP_DB``).
+
+.. list-table:: Static IR drop, workload power, typical corner, run 012
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Limit
+   * - VDD
+     - 2.73% (19.1 mV), estimate
+     - 3%
+   * - VSS
+     - 3.58% (25.1 mV), estimate, open
+     - 3%
+
+The worst VSS drop is at the walk-cache macro ``u_walk.u_cache.u_walk_way0.u_macro`` in the north-east corner, at (194.344, 131.376) um, and the worst VDD drop at a ``core_clk`` buffer at (90.504, 57.510) um. Both figures rest on the estimated macro power of the specification: 4 mW for each 256x128 macro (four cache ways and the descriptor table), 1.5 mW for each 128x64 walk-cache way and 1.2 mW for the 256x32 routing table, which is 24.2 mW for the eight macros. They are therefore estimates.
+
+The limit of 3% per rail was applied to the block alone, fed at ideal bumps. In a hierarchy the drops of the levels add, so if your package, bumps and chip grid drop voltage of their own, 3% is the block's share of the chip's limit and the chip keeps the rest.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period (ps)
+     - Mode
+   * - ``core_clk``
+     - 1.0 GHz
+     - 1000
+     - func
+   * - ``cfg_clk``
+     - 500 MHz
+     - 2000
+     - func
+   * - ``scan_clk``
+     - 100 MHz
+     - 10000
+     - shift
+
+``core_clk`` and ``cfg_clk`` must come from one source. You make ``cfg_clk`` by dividing ``core_clk`` by two outside the block, with their rising edges aligned at the block's pins. The block times every path between the two domains as an ordinary synchronous path and has no synchronizer between them. The Liberty models hold only the paths that start or end at a port, so chip timing with them does not see a skew between the two clock pins. Any such skew is taken from the margin of the block's own paths between the domains. Inside the block, two clock multiplexers pass ``scan_clk`` to both trees when ``test_mode`` is 1.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay runs from the clock pin to each register's clock pin, taken midway between the early and late arrival, derates included. The clock-gate cells and the macros are left out of the register counts. The figures come from the clock reports of run 012 (``build/flow/reports/9_eco_clock.rpt`` for the slow and fast corners, ``9_eco_typical_clock.rpt`` for the typical corner).
+
+.. list-table:: Insertion delay, run 012
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Minimum / mean / maximum (ps)
+     - Skew (ps)
+     - Port registers, furthest from the mean (ps)
+   * - ``core_clk``
+     - slow
+     - 10,405
+     - 291.0 / 336.4 / 352.4
+     - 61.4
+     - 24.3
+   * - ``core_clk``
+     - typical
+     - 10,405
+     - 216.5 / 253.2 / 268.3
+     - 51.8
+     - 22.6
+   * - ``core_clk``
+     - fast
+     - 10,405
+     - 177.3 / 209.7 / 224.8
+     - 47.4
+     - 22.6
+   * - ``cfg_clk``
+     - slow
+     - 103
+     - 332.7 / 337.8 / 348.1
+     - 15.4
+     - 10.3
+   * - ``cfg_clk``
+     - typical
+     - 103
+     - 250.0 / 254.2 / 263.1
+     - 13.1
+     - 8.9
+   * - ``cfg_clk``
+     - fast
+     - 103
+     - 205.6 / 209.3 / 217.4
+     - 11.8
+     - 8.2
+
+Balance the chip's clock against the mean insertion delay of each corner. The ``cfg_clk`` tree is delayed at its root to meet the ``core_clk`` tree, and the two means are within 1.4 ps of each other at every corner. The reports give no figure for ``scan_clk``.
+
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. After the clock tree is built, the constraints name the register whose clock arrives nearest the mean as the reference pin of every input and output delay. A ``core_clk`` budget at the slow corner therefore starts about 336.4 ps after the edge at the ``core_clk`` pin. The 1,251 registers at the ``core_clk`` ports lie within 24.3 ps of that mean.
+
+Port budgets
+------------
+
+The budgets below are the specification's, as the constraints set them. Each is the time used outside the block, as the maximum input or output delay from the reference above. The time left inside is the period less the budget and the 25 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget (ps)
+     - Left inside (ps)
+   * - Translation request and response
+     - ``req_*``, ``rsp_*``
+     - ``core_clk``
+     - 400
+     - 575
+   * - AXI4 read manager
+     - ``m_axi_*``
+     - ``core_clk``
+     - 450
+     - 525
+   * - AXI4-Lite and its reset
+     - ``s_axil_*``, ``cfg_rst_n``
+     - ``cfg_clk``
+     - 1000
+     - 975
+   * - Core reset, test and scan (func mode)
+     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[*]``, ``scan_out[*]``
+     - ``core_clk``
+     - 400
+     - 575
+   * - Every port but ``core_clk`` and ``cfg_clk`` (shift mode)
+     - all
+     - ``scan_clk``
+     - 2000
+     - 7975
+
+The minimum input and output delay is 0 ps on every port. The hold uncertainty is 8 ps. The constraints drive every input with ``BUFx2_ASAP7_75t_R`` and load every output with 10 fF. If your drivers are weaker or your loads larger, time the ports again with your own values.
+
+Resets
+------
+
+Both resets are synchronous and active low. They are timed as ordinary inputs on their own clocks, so you must drive ``core_rst_n`` from a ``core_clk`` register and ``cfg_rst_n`` from a ``cfg_clk`` register. The AXI4 fabric port that serves the walk reads must be reset together with ``core_rst_n``, as AXI4 requires, and must not return read data after the reset for reads issued before it.
+
+.. list-table:: Minimum lengths (specification, Resets)
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - After release
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - The block clears its tables, then raises ``req_ready`` 256 to 260 ``core_clk`` cycles after the release. You must write the routing and descriptor tables again.
+   * - ``cfg_rst_n``
+     - 2 ``cfg_clk`` cycles
+     - An access can be presented in the first ``cfg_clk`` cycle after the release. Translation is not affected.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, a reset held low for at least 4 ``scan_clk`` cycles clears every ready and valid output.
+
+Scan
+----
+
+The block has 16 scan chains of SDFH flip-flops. ``scan_in[i]`` feeds chain i, and the last flip-flop of the chain drives ``scan_out[i]``. The chains are listed, flop by flop in shift order, in ``build/flow/scan_chains.json``.
+
+.. list-table:: Scan chains, run 012
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Length (flip-flops)
+     - Data at ``scan_out``
+   * - 0, 3, 6, 9, 12
+     - ``core_clk``
+     - 693
+     - inverted
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``core_clk``
+     - 694
+     - as shifted in
+   * - 15
+     - ``cfg_clk``
+     - 103
+     - inverted
+
+The chains hold 10,508 flip-flops. Each flip-flop passes its data on from QN, so a chain of odd length returns the complement of what was shifted in. A full load of the longest chain takes 694 ``scan_clk`` cycles, 6.94 us at 100 MHz.
+
+.. list-table:: Test ports
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Effect
+   * - func
+     - 0
+     - 0
+     - Each domain runs on its own clock. Flip-flops capture functional data and the clock gates follow their enables.
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` clocks both domains through the clock multiplexers. Flip-flops load their scan inputs and every clock gate is open.
+
+Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. Only the func and shift modes are constrained and signed off. With ``test_mode`` at 1 and ``scan_en`` at 0, ``scan_clk`` clocks both domains, but functional behaviour is not defined beyond the reset rule above.
+
+Power
+-----
+
+.. list-table:: Power, run 012
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Total power, sign-off workload, typical corner, func mode
+     - 66.05 mW, estimate
+
+The workload runs on the final netlist with extracted parasitics at the 1.0 GHz ``core_clk`` period. The figure includes the estimated macro power given under Supply pins and bumps, so it is an estimate.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed design to ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - The routed layout on M1 to M7.
+   * - Abstract LEF
+     - The outline, the M5 signal pins, the M7 supply straps as pins, and the routing obstructions.
+   * - Liberty
+     - Timing models of ``iommu`` at the slow, typical and fast corners, each written from the routed design and its extraction with the func constraints.
+   * - Netlist
+     - Verilog netlist of the routed design.
+   * - SPEF
+     - Parasitics extracted from the routed design.
+   * - SDC
+     - ``iommu_func.sdc`` and ``iommu_shift.sdc``, with the clocks propagated as sign-off reads them.
+   * - Pin order
+     - ``iommu_pins.txt``, the reference for the pin order.
+
+The SRAM macros have a typical Liberty view only, which every corner uses with a 10% derate. Any figure that rests on the macros' timing, in the models or in the slack of the slow and fast corners, is therefore an estimate. There is no model of the shift mode, so you time the scan ports at chip level with the shift constraints.
+
+Rebuilding the block
+--------------------
+
+The repository builds from its own checkout and the installed tools: OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (``$FLOW_HOME``), Yosys, KLayout, Icarus Verilog, Verilator and the ``signoff`` command. ``make signoff`` builds everything from the RTL to GDS and runs sign-off. From a clean checkout it took 6,170 s on 15 cores, and it needs about 20 GB of memory for detailed routing.
+
+The product drops M8, M9, V7 and V8 to save wafer cost, so the block and the chip route and feed power on M1 to M7 only. ``make platform`` derives this technology from the installed kit with ``flow/make_platform.py``. The script copies ``$FLOW_HOME/platforms/asap7`` to ``build/platform/asap7_m7`` and removes V7, M8, V8 and M9, together with V9 and Pad, because these two sit on M9 and would otherwise leave a cut from M7 to Pad. Every via, via rule, track, RC setting and KLayout entry that names a removed layer goes with it. The script stops if an edited file has anything but removals, so the kit's DRC deck and extraction rules are kept unchanged and apply as they are. The ``openlane`` folder is not copied.
