@@ -329,7 +329,7 @@ Sign-off's mutant 9 inverts the second term of ``next_above`` for bit 4 alone in
 
 No test at the ports can tell this apart from the design. The Autunite-IOMMU specification says only that the walk engine serves the contexts in turn, without a starting point or an order within a turn, and the mutant still serves them in turn in that sense. The order of walk-cache accesses is also not visible at the ports, because every walk passes the read arbiter and the read queue before its address appears on ``m_axi_ar*``. A delay of one grant to one context shifts a walk by a few cycles, which is well inside the variation of the read latency. The mutant is therefore left standing, and the bars are met without it.
 
-An assertion in the arbiter was also tried as a better test. It compared each grant with a plain model of the rotation that keeps the index of the last grant. With the change of mutant 9 made by hand in the RTL, 11 of the 12 bench runs failed on that assertion (in ``u_walk.u_issue_arbiter`` and ``u_walk.u_access_arbiter``). Sign-off's mutant check, run with the assertion in place (``signoff run --only lock,design,bench,coverage,mutants``), still found mutant 9 surviving, because it mutates the synthesized netlist, from which synthesis removes the assertion and its model. The assertion was therefore not kept, and mutant 9 stays listed here as a weakness of the bench: no test at the ports tells it apart.
+The arbiter carries an assertion that compares each grant with a plain model of the rotation, which keeps the index of the last grant. With the change of mutant 9 made by hand in the RTL, 11 of the 12 bench runs fail on that assertion (in ``u_walk.u_issue_arbiter`` and ``u_walk.u_access_arbiter``), and all 12 pass on the design. Sign-off's mutant check still finds mutant 9 surviving, because it mutates the synthesized netlist, where the assertion and its model are absent. The model is kept out of synthesis (``ifndef SYNTHESIS``), so that the netlist is byte for byte the one synthesized without it. Mutant 9 therefore stays listed here as a weakness of the port-level bench: no test at the ports tells it apart.
 
 Decisions
 ---------

@@ -60,4 +60,48 @@ module iommu_walk_arbiter #(
     end
   end
 
+  // Check the grant against a plain rotation model
+  // The model keeps the index of the last grant. It is left out of
+  // synthesis, so that the netlist does not change with it.
+`ifndef SYNTHESIS
+  logic [5:0]       last_index;
+  logic             last_valid;
+  logic [WIDTH-1:0] expected;
+  logic             expected_found;
+
+  always_comb begin
+    expected = '0;
+    expected_found = 1'b0;
+    for (int index = 0; index < WIDTH; index++) begin
+      if (!expected_found && last_valid && index > int'(last_index) && request[index]) begin
+        expected[index] = 1'b1;
+        expected_found = 1'b1;
+      end
+    end
+    for (int index = 0; index < WIDTH; index++) begin
+      if (!expected_found && request[index]) begin
+        expected[index] = 1'b1;
+        expected_found = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_valid <= 1'b0;
+      last_index <= '0;
+    end
+    else if (advance && |request) begin
+      last_valid <= 1'b1;
+      for (int index = 0; index < WIDTH; index++) begin
+        if (grant[index]) begin
+          last_index <= 6'(index);
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n) grant == expected);
+`endif
+
 endmodule
