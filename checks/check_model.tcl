@@ -10,8 +10,9 @@ set flat_sdc $work/iommu_func_$corner.sdc
 suppress_msg 1212
 
 # Allow 5 ps between the model and the flat slack of a port, which is
-# 0.5% of the core_clk period. The model is timed at the SDC's own drivers
-# and loads, so a larger difference means a lost or wrong arc.
+# 0.5% of the core_clk period. The model is timed at the SDC's own loads
+# and its arcs carry the SDC's drivers, so a larger difference means a lost
+# or wrong arc.
 set tolerance 5.0
 
 proc fail {message} {

@@ -50,8 +50,8 @@ unset_timing_derate
 
 # Record the flat slack of every port
 # The model check compares these figures with the model timed alone. A port
-# with no timing endpoint in its fanout is written as none, because its port
-# slack is taken from the input delay alone. The clock arrival at each
+# with no timing endpoint in its fanout is written as none, because STA
+# still gives such an input a port slack. The clock arrival at each
 # reference pin of a port budget is recorded too.
 proc figure {value} {
   if {$value eq "" || $value > 1e29 || $value < -1e29} {
@@ -105,12 +105,14 @@ foreach port [lsort -dictionary [lmap each [get_ports *] {get_name $each}]] {
 close $stream
 puts "views: wrote $work/iommu_$corner.ports, $unread inputs reach no timing endpoint"
 
-# Write the model without the output load
-# write_timing_model adds the driver's delay into each table load on top of
-# the port arrival, which already holds the SDC's 10 fF, and with a parasitic
-# net it takes the driver's own delay at the port pin alone. With the load
-# left on, every output arc came out about 17 ps late at 10 fF (run 012).
+# Write the model with the output ports unloaded
+# write_timing_model adds the driver's delay into each table load to the
+# port arrival, less its delay into the port net alone, so a load left on
+# the port is counted twice (17 ps on every output at typical, run 012).
+# The SPEF is read again because the reduced nets keep the load they were
+# first timed with.
 set_load 0 [all_outputs]
+read_spef $build/9_eco.spef
 write_timing_model -library_name iommu_$corner -cell_name iommu $work/iommu_$corner.lib
 
 # Name the generator and the caveat in the model

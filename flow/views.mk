@@ -22,6 +22,8 @@ views_openroad = set -o pipefail; env FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 define views_notes
 The platform's extraction rules (rcx_patterns.rules) hold one corner, so iommu.spef is a single extraction that serves the slow, typical and fast corners.
 The Liberty models are written in func mode, one corner per session, without the derates of the SDC, which the chip's own analysis applies. The SRAM Liberty views are typical only, so the model figures are estimates.
+The input and clock arcs include the delay of the SDC's driving cell (BUFx2_ASAP7_75t_R) into each port net, as the block was signed off. A chip analysis that drives these pins from its own cells counts a driver twice. At the typical corner this adds 2 to 13 ps to the data inputs, which is pessimistic for setup and optimistic for hold, and about 33 ps (core_clk) and 23 ps (cfg_clk) to the clock arcs.
+Each output arc holds the late delay alone, because a Liberty arc keeps one delay. A hold check on a path that leaves the block is therefore optimistic by the spread between the late and early arrival of the port, which make check-model reports for each corner.
 iommu_func.sdc and iommu_shift.sdc are the constraints as sign-off reads them, with clocks propagated. Their port budgets call at_mean_arrival from /opt/signoff/sdc.tcl, which must be available where they are read.
 endef
 export views_notes

@@ -191,3 +191,10 @@ sources.VSS = [
   ["M7", 183.160, 109.860],
   ["M7", 178.160, 109.860],
 ]
+
+# The timing-model check must catch a model that lost an arc
+[[fault]]
+name = "dropped_arc"
+build = "tclsh tests/faults/drop_arc.tcl"
+command = "make check-model CHECK_MODELS=build/views-work/drop_arc"
+says = "arc missing: setup of req_valid"
