@@ -226,7 +226,7 @@ The RTL under ``rtl/`` is frozen. The first routed layouts and the whole sign-of
 
 The final outline that the 52% starting utilization gives is a die of 216.864 x 144.720 um (31,385 um2) with a core of 212.544 x 140.400 um (29,841 um2). The utilization measured at the floorplan is 51.47% (run 012).
 
-A later RTL change needs a reason from a report, a review finding or a failing test, and is listed here with that reason. None has been made since the freeze.
+A later RTL change needs a reason from a report, a review finding or a failing test, and is listed here with that reason. One has been made since the freeze. The walk arbiter (``iommu_walk_arbiter``) gained an assertion that checks each grant against a plain model of the rotation, because sign-off's mutant 9 in that arbiter survives the port-level bench (Autunite-IOMMU verification plan). The model and the assertion are left out of synthesis, and the synthesized netlist is byte for byte the same as before. The setup miss of run 012 on the pending entries' gate enables is taken up in the clock stage (Clocks and modes) rather than by a registered enable for those gates, so the RTL of the decision is unchanged.
 
 Verification
 ------------
