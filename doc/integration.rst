@@ -379,6 +379,11 @@ Hand-off views
 
 The SRAM macros have a typical Liberty view only, which every corner uses with a 10% derate. Any figure that rests on the macros' timing, in the models or in the slack of the slow and fast corners, is therefore an estimate. There is no model of the shift mode, so you time the scan ports at chip level with the shift constraints.
 
+The Liberty models are written without the SDC's derates, because an arc holds one delay, so the chip's own analysis applies its derates. Each model is checked against the flat routed timing at its corner by ``make check-model``, which times the model alone under the func port budgets and compares every port's setup and hold slack within 5 ps. Two limits of a one-arc model remain, and you must allow for them:
+
+* Each input arc and clock arc includes the delay of the SDC's driving cell (``BUFx2_ASAP7_75t_R``) into the port net, 2 ps to 13 ps on data inputs and about 33 ps on ``core_clk`` and 23 ps on ``cfg_clk`` at the typical corner. A chip analysis that also applies a driver counts it twice.
+* An output arc holds only the late clock-to-output delay, so the model's output hold is optimistic by the gap between the late and the early arrival, at most 27.6 ps at the slow corner, 19.6 ps at typical and 15.2 ps at fast (run 012).
+
 Rebuilding the block
 --------------------
 

@@ -94,6 +94,15 @@ while {1} {
 }
 puts "flow: removed $removed cfg_clk delay buffers"
 
+# Give every tie load a tie cell of its own
+# One TIELO drove the unused write-data bits of the four cache ways and two
+# constant output buffers, 198 pins on one long net, and sign-off found 29 of
+# them at 0.97 ns of slew against the 0.32 ns limit (run 016).
+foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$pin
+}
+
 # Repair slew, hold, then setup
 # Sign-off found five data pins 1% over the 320 ps slew limit of the slow
 # corner on the extracted final database, so slew is repaired with a margin.

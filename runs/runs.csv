@@ -22,3 +22,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 011-walk-gap-0.54um,detailed placement,-43.2,-7653,,,,,
 011-walk-gap-48nm,detailed placement,-42.7,-8818,,,,,
 012-make-signoff,sign-off,-11.5,-35.9,0.9,0,1,9141,65917
+013-ir-walk-cache,power grid,,,,,,,
+014-incremental-eco,eco,-7.2,-11.4,3.5,,17,,
+015-direct-clock-gates,clock tree,-34.9,-2564.8,1.2,,,9067,65794
+015-late-capture-10ps,global route,-3.5,-15.7,5.0,0,,9157,66094
