@@ -196,5 +196,5 @@ sources.VSS = [
 [[fault]]
 name = "dropped_arc"
 build = "tclsh tests/faults/drop_arc.tcl"
-command = "make check-model CHECK_MODELS=build/views-work/drop_arc"
+command = "make check-model"
 says = "arc missing: setup of req_valid"

@@ -1,14 +1,10 @@
 # Deliberate test bug: drop one setup arc from the typical model
-# The copy goes to build/views-work/drop_arc with the other two models, so
-# that make check-model CHECK_MODELS=build/views-work/drop_arc must fail on
-# it with "arc missing: setup of req_valid".
+# The built model in build/views is edited in place, so run this only on a
+# copy of the project and its build: make check-model must then fail with
+# "arc missing: setup of req_valid".
 
 set source build/views
-set target build/views-work/drop_arc
-file mkdir $target
-foreach corner {slow fast} {
-  file copy -force $source/iommu_$corner.lib $target/iommu_$corner.lib
-}
+set target build/views
 
 # Remove the setup group of req_valid
 set stream [open $source/iommu_typical.lib]
