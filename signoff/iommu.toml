@@ -198,3 +198,12 @@ name = "dropped_arc"
 build = "tclsh tests/faults/drop_arc.tcl"
 command = "make check-model"
 says = "arc missing: setup of req_valid"
+
+# Hand-off views, rebuilt by make views from the final database
+[[rebuilt]]
+committed = "views/iommu.lef"
+built = "build/views/iommu.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
