@@ -3,14 +3,14 @@ Autunite-IOMMU integration notes
 
 Autunite-IOMMU (``iommu``) is a hard block of the host bridge, one for each PCIe Gen5 x16 stack, and the processor carries eight copies. It is built on ASAP7 with the reduced M1 to M7 stack and runs at 1.0 GHz. This page gives what you need to place, feed, clock, reset and test it. The ports and their protocols are in the Autunite-IOMMU interface, and the timing constraints in Autunite-IOMMU constraints.
 
-Every measured figure here comes from the routed design of run 012 in the runs table, and the tables are updated from a later run. Run 012 is not signed off. It misses setup at the slow corner by 11.5 ps, shift-mode hold at the fast corner by 1.1 ps and the VSS drop limit (3.58% against 3%), and it leaves one router marker between the two walk-cache macros. Each of these items is listed in ``signoff/pending``.
+Every measured figure here comes from the routed design of run 016 in the runs table, the build of release 1.0, which is signed off with nothing open. Figures that rest on the typical-only SRAM timing views or on the estimated macro power are marked as estimates.
 
 Outline
 -------
 
 Coordinates are in um from the block's origin, which is the lower-left corner of the die, with the block unrotated (R0).
 
-.. list-table:: Outline, run 012
+.. list-table:: Outline, run 016
    :header-rows: 1
 
    * - Box
@@ -37,7 +37,7 @@ Every signal pin is on M5, 0.024 um wide and 0.096 um deep, with its outer edge 
 
 The pin order file is the reference for the order of the pins. ``make views`` hands it over as ``iommu_pins.txt``, built from ``flow/iommu_pins.txt``, which the floorplan reads to place the pins. Each line gives the edge, the group and the port, west to east, with bit 0 of each bus first. The groups are summarised below.
 
-.. list-table:: Pin groups, west to east, run 012
+.. list-table:: Pin groups, west to east, run 016
    :header-rows: 1
 
    * - Edge
@@ -91,9 +91,9 @@ The 522 south pins are spread over the whole edge at a mean pitch of 0.408 um (2
 Supply pins and bumps
 ---------------------
 
-The VDD and VSS pins are the M7 straps of the power grid. They run north to south over the whole core, and the two rails alternate 2.5 um apart. The layers below them are described in the specification (Power grid).
+The VDD and VSS pins are the M7 straps of the power grid. They run north to south over the whole core, and the two rails alternate 2.5 um apart. Over the walk cache in the north-east corner seven more VSS straps lie midway between them, to carry the walk cache's ground current to the bump row. The layers below them are described in the specification (Power grid).
 
-.. list-table:: M7 supply straps, run 012
+.. list-table:: M7 supply straps, run 016
    :header-rows: 1
 
    * - Rail
@@ -106,6 +106,12 @@ The VDD and VSS pins are the M7 straps of the power grid. They run north to sout
      - 43
      - 3.160 + 5.0 n, n = 0 to 42
      - 5.0
+     - 0.544
+     - 2.151 to 142.569
+   * - VSS, over the walk cache
+     - 7
+     - 186.910 + 2.5 n, n = 0 to 6
+     - 2.5
      - 0.544
      - 2.151 to 142.569
    * - VDD
@@ -121,7 +127,7 @@ The static drop was signed off with the chip's bumps on the lattice below, which
 - A bump is placed wherever i + j is even, VDD in the rows of even j and VSS in the rows of odd j.
 - Each bump is moved in x to the centre of the nearest strap of its own rail whose pad stays on the die.
 
-.. list-table:: Bump centres, run 012
+.. list-table:: Bump centres, run 016
    :header-rows: 1
 
    * - Rail
@@ -134,22 +140,22 @@ The static drop was signed off with the chip's bumps on the lattice below, which
      - 34.860, 84.860, 134.860
      - 10.660, 60.660, 110.660, 160.660, 205.660
 
-This gives 15 VDD bumps with 45 source points and 12 VSS bumps with 36 source points, each point at x - 5, x and x + 5 um on the bump's row. The east column of VDD bumps is at 205.660 um, 45 um from its neighbour, because a pad on the strap at 210.660 um would overhang the east edge (210.660 + 8 = 218.660 um, beyond 216.864 um). The specification leaves the bump pitch and pad size for chip integration to confirm. You can keep this lattice, or run the drop again with your own bumps in the ``[power]`` sources of ``signoff/iommu.toml``. The bump script prints that table for any routed database (``FLOW_BUMP_DB``).
+This gives 15 VDD bumps with 45 source points and 12 VSS bumps with 42 source points, each point at x - 5, x and x + 5 um on the bump's row, and for the three VSS bumps at x = 183.160 um also at 186.910 and 189.410 um, where the pad covers two of the walk-cache straps. The east column of VDD bumps is at 205.660 um, 45 um from its neighbour, because a pad on the strap at 210.660 um would overhang the east edge (210.660 + 8 = 218.660 um, beyond 216.864 um). The specification leaves the bump pitch and pad size for chip integration to confirm. You can keep this lattice, or run the drop again with your own bumps in the ``[power]`` sources of ``signoff/iommu.toml``. The bump script prints that table for any routed database (``FLOW_BUMP_DB``).
 
-.. list-table:: Static IR drop, workload power, typical corner, run 012
+.. list-table:: Static IR drop, workload power, typical corner, run 016
    :header-rows: 1
 
    * - Rail
      - Drop
      - Limit
    * - VDD
-     - 2.73% (19.1 mV), estimate
+     - 2.29% (16.0 mV), estimate
      - 3%
    * - VSS
-     - 3.58% (25.1 mV), estimate, open
+     - 2.38% (16.7 mV), estimate
      - 3%
 
-The worst VSS drop is at the walk-cache macro ``u_walk.u_cache.u_walk_way0.u_macro`` in the north-east corner, at (194.344, 131.376) um, and the worst VDD drop at a ``core_clk`` buffer at (90.504, 57.510) um. Both figures rest on the estimated macro power of the specification: 4 mW for each 256x128 macro (four cache ways and the descriptor table), 1.5 mW for each 128x64 walk-cache way and 1.2 mW for the 256x32 routing table, which is 24.2 mW for the eight macros. They are therefore estimates.
+The worst VSS drop is at the walk-cache macro ``u_walk.u_cache.u_walk_way0.u_macro`` in the north-east corner, at (194.344, 131.376) um, and the worst VDD drop at a buffer at (88.641, 57.510) um. Both figures rest on the estimated macro power of the specification: 4 mW for each 256x128 macro (four cache ways and the descriptor table), 1.5 mW for each 128x64 walk-cache way and 1.2 mW for the 256x32 routing table, which is 24.2 mW for the eight macros. They are therefore estimates.
 
 The limit of 3% per rail was applied to the block alone, fed at ideal bumps. In a hierarchy the drops of the levels add, so if your package, bumps and chip grid drop voltage of their own, 3% is the block's share of the chip's limit and the chip keeps the rest.
 
@@ -181,9 +187,9 @@ Clocks
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The insertion delay runs from the clock pin to each register's clock pin, taken midway between the early and late arrival, derates included. The clock-gate cells and the macros are left out of the register counts. The figures come from the clock reports of run 012 (``build/flow/reports/9_eco_clock.rpt`` for the slow and fast corners, ``9_eco_typical_clock.rpt`` for the typical corner).
+The insertion delay runs from the clock pin to each register's clock pin, taken midway between the early and late arrival, derates included. The clock-gate cells and the macros are left out of the register counts. The figures come from the clock reports of run 016 (``build/flow/reports/9_eco_clock.rpt`` for the slow and fast corners, ``9_eco_typical_clock.rpt`` for the typical corner).
 
-.. list-table:: Insertion delay, run 012
+.. list-table:: Insertion delay, run 016
    :header-rows: 1
 
    * - Clock
@@ -195,43 +201,43 @@ The insertion delay runs from the clock pin to each register's clock pin, taken 
    * - ``core_clk``
      - slow
      - 10,405
-     - 291.0 / 336.4 / 352.4
-     - 61.4
-     - 24.3
+     - 292.3 / 335.9 / 386.1
+     - 93.8
+     - 37.3
    * - ``core_clk``
      - typical
      - 10,405
-     - 216.5 / 253.2 / 268.3
-     - 51.8
-     - 22.6
+     - 220.1 / 253.2 / 289.4
+     - 69.3
+     - 28.7
    * - ``core_clk``
      - fast
      - 10,405
-     - 177.3 / 209.7 / 224.8
-     - 47.4
-     - 22.6
+     - 182.2 / 209.9 / 241.1
+     - 58.8
+     - 23.9
    * - ``cfg_clk``
      - slow
      - 103
-     - 332.7 / 337.8 / 348.1
-     - 15.4
-     - 10.3
+     - 324.3 / 329.0 / 344.8
+     - 20.5
+     - 15.8
    * - ``cfg_clk``
      - typical
      - 103
-     - 250.0 / 254.2 / 263.1
-     - 13.1
-     - 8.9
+     - 244.6 / 248.8 / 261.7
+     - 17.1
+     - 12.9
    * - ``cfg_clk``
      - fast
      - 103
-     - 205.6 / 209.3 / 217.4
-     - 11.8
-     - 8.2
+     - 201.3 / 205.4 / 216.7
+     - 15.5
+     - 11.3
 
-Balance the chip's clock against the mean insertion delay of each corner. The ``cfg_clk`` tree is delayed at its root to meet the ``core_clk`` tree, and the two means are within 1.4 ps of each other at every corner. The reports give no figure for ``scan_clk``.
+Balance the chip's clock against the mean insertion delay of each corner. The ``cfg_clk`` tree is delayed at its root to meet the ``core_clk`` tree, and the two means are within 7 ps of each other at every corner. The spread of ``core_clk`` includes the registers that the clock stage clocks late on purpose (specification, Clocks and modes). Sign-off gives the mean ``scan_clk`` arrival in shift mode as 382.6, 286.2 and 235.4 ps at the slow, typical and fast corners.
 
-The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. After the clock tree is built, the constraints name the register whose clock arrives nearest the mean as the reference pin of every input and output delay. A ``core_clk`` budget at the slow corner therefore starts about 336.4 ps after the edge at the ``core_clk`` pin. The 1,251 registers at the ``core_clk`` ports lie within 24.3 ps of that mean.
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. After the clock tree is built, the constraints name the register whose clock arrives nearest the mean as the reference pin of every input and output delay. A ``core_clk`` budget at the slow corner therefore starts about 335.9 ps after the edge at the ``core_clk`` pin. The 1,255 registers at the ``core_clk`` ports lie within 37.3 ps of that mean, against sign-off's port skew limit of 50 ps.
 
 Port budgets
 ------------
@@ -299,7 +305,7 @@ Scan
 
 The block has 16 scan chains of SDFH flip-flops. ``scan_in[i]`` feeds chain i, and the last flip-flop of the chain drives ``scan_out[i]``. The chains are listed, flop by flop in shift order, in ``build/flow/scan_chains.json``.
 
-.. list-table:: Scan chains, run 012
+.. list-table:: Scan chains, run 016
    :header-rows: 1
 
    * - Chains
@@ -342,13 +348,13 @@ Hold ``test_mode`` and ``scan_en`` at 0 in functional operation. Only the func a
 Power
 -----
 
-.. list-table:: Power, run 012
+.. list-table:: Power, run 016
    :header-rows: 1
 
    * - Figure
      - Value
    * - Total power, sign-off workload, typical corner, func mode
-     - 66.05 mW, estimate
+     - 67.6 mW, estimate
 
 The workload runs on the final netlist with extracted parasitics at the 1.0 GHz ``core_clk`` period. The figure includes the estimated macro power given under Supply pins and bumps, so it is an estimate.
 
@@ -382,11 +388,11 @@ The SRAM macros have a typical Liberty view only, which every corner uses with a
 The Liberty models are written without the SDC's derates, because an arc holds one delay, so the chip's own analysis applies its derates. Each model is checked against the flat routed timing at its corner by ``make check-model``, which times the model alone under the func port budgets and compares every port's setup and hold slack within 5 ps. Two limits of a one-arc model remain, and you must allow for them:
 
 * Each input arc and clock arc includes the delay of the SDC's driving cell (``BUFx2_ASAP7_75t_R``) into the port net, 2 ps to 13 ps on data inputs and about 33 ps on ``core_clk`` and 23 ps on ``cfg_clk`` at the typical corner. A chip analysis that also applies a driver counts it twice.
-* An output arc holds only the late clock-to-output delay, so the model's output hold is optimistic by the gap between the late and the early arrival, at most 27.6 ps at the slow corner, 19.6 ps at typical and 15.2 ps at fast (run 012).
+* An output arc holds only the late clock-to-output delay, so the model's output hold is optimistic by the gap between the late and the early arrival, at most 28.2 ps at the slow corner, 19.7 ps at typical and 15.6 ps at fast (run 016).
 
 Rebuilding the block
 --------------------
 
-The repository builds from its own checkout and the installed tools: OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (``$FLOW_HOME``), Yosys, KLayout, Icarus Verilog, Verilator and the ``signoff`` command. ``make signoff`` builds everything from the RTL to GDS and runs sign-off. From a clean checkout it took 6,170 s on 15 cores, and it needs about 20 GB of memory for detailed routing.
+The repository builds from its own checkout and the installed tools: OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (``$FLOW_HOME``), Yosys, KLayout, Icarus Verilog, Verilator and the ``signoff`` command. ``make signoff`` builds everything from the RTL to GDS and runs sign-off. From a clean checkout it took 8,526 s on 15 cores, and it needs about 20 GB of memory for detailed routing.
 
 The product drops M8, M9, V7 and V8 to save wafer cost, so the block and the chip route and feed power on M1 to M7 only. ``make platform`` derives this technology from the installed kit with ``flow/make_platform.py``. The script copies ``$FLOW_HOME/platforms/asap7`` to ``build/platform/asap7_m7`` and removes V7, M8, V8 and M9, together with V9 and Pad, because these two sit on M9 and would otherwise leave a cut from M7 to Pad. Every via, via rule, track, RC setting and KLayout entry that names a removed layer goes with it. The script stops if an edited file has anything but removals, so the kit's DRC deck and extraction rules are kept unchanged and apply as they are. The ``openlane`` folder is not copied.

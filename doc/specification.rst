@@ -138,7 +138,7 @@ Both resets are synchronous and active low. Each domain registers its own reset 
 Size
 ----
 
-The first synthesis, at 24 contexts, gave 62,391 cells, well above the 48,000 placed instances that the block was planned at. ``MISS_CONTEXTS`` is therefore set to 16, the smallest accepted count, which gave 53,508 cells (7,005 um2 of standard cells beside 8,096 um2 of macros) and 53,737 placed standard cells after repair (runs 002 and 005 in the runs table). The planned size is corrected to about 56,000 instances once the clock tree and hold repair are added, and to about 58,000 instances for closure. The closure adds chains of late clock buffers ahead of the registers of the merge-or-allocate decision (Clocks and modes) and hold buffers for a hold margin of 8 ps after routing, where 5 ps had left the design 1.1 ps short. At global route the late clocking added about 480 cells over run 012 (65,611 cells), and an 8 ps hold margin needed about 900 buffers on the final database of run 012. The largest units are the miss contexts with their comparators, the replacement state (1,024 valid bits and 768 pseudo-LRU bits with their per-set update logic), the pending buffer and the walk engine's per-context slots.
+The first synthesis, at 24 contexts, gave 62,391 cells, well above the 48,000 placed instances that the block was planned at. ``MISS_CONTEXTS`` is therefore set to 16, the smallest accepted count, which gave 53,508 cells (7,005 um2 of standard cells beside 8,096 um2 of macros) and 53,737 placed standard cells after repair (runs 002 and 005 in the runs table). The planned size is corrected to about 56,000 instances once the clock tree and hold repair are added, and to about 58,000 instances for closure. The closure adds chains of late clock buffers ahead of the registers of the merge-or-allocate decision (Clocks and modes) and hold buffers for a hold margin of 8 ps after routing, where 5 ps had left the design 1.1 ps short. At global route the late clocking added about 480 cells over run 012 (65,611 cells), and an 8 ps hold margin needed about 900 buffers on the final database of run 012. The closing build placed 61,952 standard cells (run 016). The largest units are the miss contexts with their comparators, the replacement state (1,024 valid bits and 768 pseudo-LRU bits with their per-set update logic), the pending buffer and the walk engine's per-context slots.
 
 Floorplan
 ---------
@@ -199,10 +199,10 @@ The grid uses M1 to M7 only, and the chip's bumps land on the M7 straps.
      - 0.288 um straps at a 5.4 um pitch
      - 15.7% (limit 20%)
    * - M7
-     - 0.544 um straps at a 5.0 um pitch, VDD and VSS alternating
-     - 28.6% (limit 35%)
+     - 0.544 um straps at a 5.0 um pitch, VDD and VSS alternating, and seven more VSS straps midway between them over the walk cache
+     - 31.0% (limit 35%)
 
-The M7 pitch of 5 um divides the planned 50 um bump pitch, so every bump lands on the same pattern of straps. Each bump is a 16 um pad, which covers three straps of its rail, and sign-off gets a source point on each of them. Chip integration must confirm the bump pitch and pad size. The vias between the M6 and M7 straps are given a cut pitch, because the generator's default packing breaks the V6 spacing rule.
+The M7 pitch of 5 um divides the planned 50 um bump pitch, so every bump lands on the same pattern of straps. Each bump is a 16 um pad, which covers three straps of its rail, and sign-off gets a source point on each of them. Chip integration must confirm the bump pitch and pad size. The walk cache fills the north-east corner, north and east of the last VSS bumps, so its ground current would reach them through three M7 straps only, which gave a VSS drop of 3.58% in run 012. The seven added VSS straps bring it to 2.38% (run 016), and the two western ones lie under the VSS pads of the column at x = 183.16 um, which then cover five straps. The vias between the M6 and M7 straps are given a cut pitch, because the generator's default packing breaks the V6 spacing rule.
 
 .. list-table:: Resets acting alone
    :header-rows: 1
@@ -222,9 +222,9 @@ The lengths follow from the handshake. The cfg domain samples ``core_rst_n`` onl
 RTL freeze
 ----------
 
-The RTL under ``rtl/`` is frozen. The first routed layouts and the whole sign-off runs on them (runs 010 and 012 in the runs table) called for no RTL change. Their misses came from the flow: a name clash in the clock nets, a gated register that the clock stage moved onto an ungated tap, macros left unfixed by an ECO step, slew and hold without repair after routing, all mended in the flow. What stays open is listed in ``signoff/pending``: 11.5 ps of setup on the enables of the pending entries' clock gates, 1.1 ps of shift-mode hold on AXI4-Lite inputs, 3.58% of VSS drop at the walk cache, and the marker between the abutted walk-cache macros. The setup miss is the one that may call for an RTL change (a registered enable for those gates); that change is not made, and would need its reason written here. Sign-off's coverage check stands at 99.4% of lines and 99.0% of branches, against its bars of 90%, with no exclusion, and runs in CI (``make ci``).
+The RTL under ``rtl/`` is frozen. The first routed layouts and the whole sign-off runs on them (runs 010, 012 and 016 in the runs table) called for no change of the design's logic. Their misses came from the flow: a name clash in the clock nets, a gated register that the clock stage moved onto an ungated tap, macros left unfixed by an ECO step, slew and hold without repair after routing, setup on the merge-or-allocate decision, the VSS drop at the walk cache, the spacing between the walk-cache macros and a tie cell with a 198-pin net, all mended in the flow. Run 016 is signed off with nothing open. Sign-off's coverage check stands at 99.4% of lines and 99.0% of branches, against its bars of 90%, with no exclusion, and runs in CI (``make ci``).
 
-The final outline that the 52% starting utilization gives is a die of 216.864 x 144.720 um (31,385 um2) with a core of 212.544 x 140.400 um (29,841 um2). The utilization measured at the floorplan is 51.47% (run 012).
+The final outline that the 52% starting utilization gives is a die of 216.864 x 144.720 um (31,385 um2) with a core of 212.544 x 140.400 um (29,841 um2). The utilization measured at the floorplan is 51.47% (runs 012 and 016).
 
 A later RTL change needs a reason from a report, a review finding or a failing test, and is listed here with that reason. One has been made since the freeze. The walk arbiter (``iommu_walk_arbiter``) gained an assertion that checks each grant against a plain model of the rotation, because sign-off's mutant 9 in that arbiter survives the port-level bench (Autunite-IOMMU verification plan). The model and the assertion are left out of synthesis, and the synthesized netlist is byte for byte the same as before. The setup miss of run 012 on the pending entries' gate enables is taken up in the clock stage (Clocks and modes) rather than by a registered enable for those gates, so the RTL of the decision is unchanged.
 

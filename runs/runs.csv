@@ -26,3 +26,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 014-incremental-eco,eco,-7.2,-11.4,3.5,,17,,
 015-direct-clock-gates,clock tree,-34.9,-2564.8,1.2,,,9067,65794
 015-late-capture-10ps,global route,-3.5,-15.7,5.0,0,,9157,66094
+016-closing-build-first,sign-off,21.1,0.0,5.9,0,0,9188,66471
+016-closing-build,sign-off,16.2,0.0,6.5,0,0,9196,66672

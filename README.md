@@ -2,48 +2,51 @@
 
 Autunite-IOMMU is the I/O address translation unit of one PCIe Gen5 x16 stack of a server processor's host bridge. It translates 64-bit DMA addresses into 52-bit real addresses at one translation per cycle, with a 1.0 GHz core clock, on ASAP7 with the reduced M1 to M7 stack. A translation cache of four 256x128 ways, a routing table, a descriptor table and a two-way walk cache are SRAM macros. Misses are resolved by a walk engine that reads TCEs over an AXI4 read manager port, and the block is set up over an AXI4-Lite port.
 
-![Routed layout, run 012](runs/012-routed.png)
+![Routed layout, run 016](runs/016-routed.png)
 
-**Status: not signed off.** The RTL is frozen. The block is routed at full size and streamed to GDS, and the whole sign-off run in both modes (func and shift, slow, typical and fast corners) has been made on that GDS by `make signoff` in a clean clone (run 012: a full build, then a rebuild from the clock-tree stage after three flow fixes that the first sign-off run called for). Sign-off passed 25 of its checks, among them function, coverage, mutants, gate-level simulation on the final netlist, equivalence with the RTL and with synthesis, structure, crossings, clocks, electrical rules, DRC, LVS, power and the grid. Three checks fail on four items, and each item is listed in `signoff/pending` with its figure and cause, so the run ends `SIGNOFF OPEN iommu (not signed off): 25 passed; open: routing, ir, slack`:
-
-- setup at the slow corner, -11.5 ps on 6 endpoints: the cache ways' read data into the enables of the pending entries' clock gates;
-- hold in shift mode at the fast corner, -1.1 ps on 4 AXI4-Lite inputs timed against `scan_clk`;
-- static drop on VSS, 3.58% against 3%, at the walk cache in the north-east corner (VDD 2.73%);
-- one router marker between the two abutted walk-cache macros, which no routing can mend; the gap that mends it waits for a placement that keeps its timing when the macro outline changes (run 011).
-
-The figures come from run 012, whose flow scripts are those of commit 47f47c6.
+**Status: signed off, release 1.0.** The block is routed at full size on M1 to M7 and streamed to GDS, and `make signoff` ends `SIGNOFF PASS iommu: 29 passed` with every project check passing (run 016). Figures that rest on the typical-only SRAM timing views (setup and hold slack) or on the estimated macro power (power, IR drop) are estimates, as the sign-off tool notes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hit throughput | at least 1000 per 1000 cycles | 1000 | sign-off `bench`, run `workload` (012) |
-| Hit latency | at most 6 cycles | 5 | sign-off `bench`, run `workload` (012) |
-| Line and branch coverage | 90% | 99.4%, 99.0% | sign-off `coverage` (012) |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` (012) |
-| Gate-level runs, final netlist | all pass | 24 of 24 | sign-off `gatesim` (012) |
-| Setup slack, routed, slow / typical / fast | 0 ps | -11.5 / +173 / +249 ps | sign-off `slack` (012), open |
-| Hold slack, routed, worst of both modes | 0 ps | -1.1 ps (shift, fast); func +0.9 ps | sign-off `slack` (012), open |
-| Clock-pin slew, typical | at most 60 ps | 38.7 ps | sign-off `clocks` (012) |
-| Static IR drop | at most 3% per rail | VDD 2.73%, VSS 3.58% | sign-off `ir` (012), open |
-| Power, workload, typical | none set | 66.05 mW | sign-off `power` (012) |
-| Router markers / DRC deck | none | 1 / 0 | sign-off `routing`, `drc` (012), open |
-| Global-route overflow | none | 0 at 25.5% usage | run 012 |
-| Starting utilization | 52% | 51.47% | `checks/check_floorplan.py` (012) |
-| Outline | 3:2 | 216.864 x 144.720 um (31,385 um2) | sign-off figures (012) |
-| M6 / M7 strap share | at most 20% / 35% | 15.7% / 28.6% | `checks/check_floorplan.py` (012) |
-| SLVT share | at most 25% | 5.6% of standard cells | `checks/check_cells.py` (012) |
-| Shapes on M8, M9, V7, V8 | none | none in the GDS | `checks/check_layers.py` (012) |
-| Scan shift, 16 chains | all pass | 16 of 16 | `make scan-sim` (012) |
-| Placed instances | about 48,000 | 61,197 standard cells at 16 contexts | `checks/check_cells.py` (012) |
+| Hit throughput | at least 1000 per 1000 cycles | 1000 | sign-off `bench`, run `workload` (016) |
+| Hit latency | at most 6 cycles | 5 | sign-off `bench`, run `workload` (016) |
+| Line and branch coverage | 90% | 99.4%, 99.0% | sign-off `coverage` (016) |
+| Mutants caught, all / control | 85%, 70% | 29 of 30, 20 of 20 | sign-off `mutants` (016) |
+| Gate-level runs, final netlist | all pass | 24 of 24 | sign-off `gatesim` (016) |
+| Setup slack, routed, slow / typical / fast | 0 ps | +16.2 / +151 / +218 ps, estimate | sign-off `slack` (016) |
+| Hold slack, routed, worst of both modes | 0 ps | +6.5 ps (fast), estimate | sign-off `slack` (016) |
+| Setup and hold uncertainty, OCV | 25 ps, 8 ps, 5% | as set in the SDC | sign-off `sdc` (016) |
+| Clock-pin slew, typical | at most 60 ps | 41.2 ps | sign-off `clocks` (016) |
+| Static IR drop | at most 3% per rail | VDD 2.29%, VSS 2.38%, estimate | sign-off `ir` (016) |
+| Power, workload, typical | none set | 67.6 mW, estimate | sign-off `power` (016) |
+| Router markers / DRC deck | none | 0 / 0 | sign-off `routing`, `drc` (016) |
+| Global-route overflow | none | 0 at 25.8% usage | run 016 |
+| Outline | 3:2, at most 31,390 um2 | 216.864 x 144.720 um (31,385 um2) | sign-off `goals` (016) |
+| Starting utilization | 52% | 51.47% | `checks/check_floorplan.py` (016) |
+| M6 / M7 strap share | at most 20% / 35% | 15.7% / 31.0% | `checks/check_floorplan.py` (016) |
+| SLVT share | at most 25% | 10.0% of standard cells | `checks/check_cells.py` (016) |
+| Shapes on M8, M9, V7, V8 | none | none in the GDS | `checks/check_layers.py` (016) |
+| Scan shift, 16 chains | all pass | 16 of 16 | `make scan-sim` (016) |
+| Timing models against flat timing | within 5 ps | worst 2.04 ps, three corners | `make check-model` (016) |
+| Placed instances | about 48,000 | 61,952 standard cells at 16 contexts | `checks/check_cells.py` (016) |
 
-The requirement plans about 48,000 instances. Even at the smallest accepted count of miss contexts (16) the placed design has more, so the specification corrects the planned size to about 56,000, and the final count is 9.3% above that. Sign-off's locked `cells = 96000` is a ceiling on the synthesized count, set at twice the estimate because synthesis settings alone move the count by half. The planned size that `checks/check_cells.py` measures is the specification's, about 56,000 placed instances. One of sign-off's 30 mutants (in a walk arbiter's mask) survives the bench; `doc/verification.rst` gives the reasoning and the test that was tried.
+The requirement plans about 48,000 instances. Even at the smallest accepted count of miss contexts (16) the placed design has more, so the specification corrects the planned size to about 56,000, and to about 58,000 with the closure cells (late clock buffers and hold buffers), and the final count is 6.8% above that. Sign-off's locked `cells = 96000` is a ceiling on the synthesized count (53,772), set at twice the estimate because synthesis settings alone move the count by half. One of sign-off's 30 mutants (in a walk arbiter's mask) survives the port-level bench; an assertion in the arbiter catches it in simulation, and `doc/verification.rst` explains why sign-off's mutant still survives.
+
+## Release 1.0
+
+Release 1.0 is the build of run 016. Its flow ran from a clean clone of commit 02e788b into an empty build folder and took 8,526 s to its first sign-off run, which found one tie cell with a 198-pin net over the slew limit and a fault entry that could not run on a clean copy. After both fixes (commit 12fed4f), `make signoff` ran again in the same folder, and only the ECO stage and the steps after it ran. Its sign-off run gave `SIGNOFF PASS iommu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`. The views of that build were then committed (commit be7e9d5), and a whole sign-off run with the views held equal to a rebuild gave the verdict below. Nothing is open in `signoff/pending`.
+
+RELEASE_VERDICT
+
+What was closed since run 012: setup at the slow corner (-11.5 to +16.2 ps) by clocking the capture registers of the merge-or-allocate decision late, shift-mode hold (-1.1 to +6.5 ps) by timing the gated registers in the shift-mode repair and an 8 ps margin, the VSS drop (3.58% to 2.38%) by seven M7 VSS straps over the walk cache, and the M4 marker between the walk-cache macros by a 48 nm gap. The runs behind each change are 013 to 016 in `runs/`.
 
 ## Using the repository
 
 You need the tools installed on this machine: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform, and the `signoff` command, which is the project's sign-off tool. `rumur` (Debian package) is needed for `make model` only.
 
-The test command is `make ci`. It runs the sign-off tool's lock, design, bench, coverage and mutant checks on the RTL, the four-state reset check, the flow through global placement and scan stitching, the sign-off tool's early check of the constraints on that database, and the floorplan check. It took 946 s on a clean clone of commit 47f47c6.
+The test command is `make ci`. It runs the sign-off tool's lock, design, bench, coverage and mutant checks on the RTL, the four-state reset check, the flow through global placement and scan stitching, the sign-off tool's early check of the constraints on that database, and the floorplan check. It took 876 s on a clean clone of commit fba9d02.
 
-`make signoff` builds everything from the RTL to `build/flow/9_eco.gds`, runs `signoff run signoff/iommu.toml --record` (which rewrites `runs/signoff.csv`), then the floorplan check, the cell check and the scan shift simulation on the final database, and fails at the end if any of them missed. From a clean checkout of commit 976894f it took 6,170 s on 15 cores, and the rebuild from the clock-tree stage on commit 47f47c6 took 5,556 s (run 012). It needs about 20 GB of memory for detailed routing.
+`make signoff` builds everything from the RTL to `build/flow/9_eco.gds` and the hand-off views (`make views`), runs `signoff run signoff/iommu.toml --record` (which rewrites `runs/signoff.csv`), then the timing-model check, the floorplan check, the cell check and the scan shift simulation on the final database, and fails at the end if any of them missed. From a clean checkout it took 8,526 s on 15 cores (run 016), of which the clock stage took 2,487 s. It needs about 20 GB of memory for detailed routing.
 
 | Command | What it does |
 |---|---|
@@ -51,6 +54,7 @@ The test command is `make ci`. It runs the sign-off tool's lock, design, bench, 
 | `make scan-sim DB=...`, `make check-cells DB=...` | scan shift simulation and cell targets on a flow database |
 | `make cts`, `make global_route`, `make detail_route`, `make finish`, `make eco` | the back-end stages, to `9_eco.gds` |
 | `make route_image` | a picture of the final layout |
+| `make views`, `make check-model` | the hand-off views in `build/views/` and the check of the timing models against the flat timing |
 | `make bench` | the testbench runs on the RTL |
 | `make place` | synthesis and the flow through placement |
 | `make model` | the protocol models (outside CI) |
@@ -68,4 +72,6 @@ The test command is `make ci`. It runs the sign-off tool's lock, design, bench, 
 - `doc/protocol_models.rst`: the Murphi models of the fill, merge and invalidation rules
 - `flow/README.rst`: the flow stages
 - `flow/iommu_pins.txt`: the pin order of both edges, handed over with the block
+- `doc/integration.rst`: integration notes for the chip team
+- `views/`: the committed abstract LEF and Liberty models, equal to what `make views` rebuilds
 - `runs/`: the runs table (`runs/runs.csv`) and a record of each run that decided something
