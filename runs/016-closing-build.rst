@@ -108,7 +108,17 @@ Views and release run
 
 The views that this build wrote were committed (commit be7e9d5), and ``[[rebuilt]]`` entries hold them equal to what ``make views`` rebuilds. A whole sign-off run on the same build with ``--record`` then wrote ``runs/signoff.csv``, and a run with ``--release`` applied the release bars:
 
-FINAL_LINES
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  faults       1 of 1 items passed, 9 s
+   SIGNOFF PASS iommu: 30 passed; not applicable: frozen, antenna, levels, record
+
+   (--release)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS iommu: 31 passed; not applicable: frozen, antenna, levels
+
+The two runs took 1,557 s and 1,494 s, side by side.
 
 Notes: sign-off judged the DRC deck on 66 of the die's 330 windows, as it draws them, and set aside 33,090 markers in 15 rules that stock blocks also break. The timing rests on typical-only SRAM views and the drop and power on the specification's macro power estimates, so those figures are estimates. The gap between the walk-cache macros moved the placement as in run 011 (-43.1 ps at placement), and the late clocks and the repairs took it back, so the margin that placement carries is in the clock stage's 20 ps rather than in the placement itself.
 

@@ -36,7 +36,12 @@ The requirement plans about 48,000 instances. Even at the smallest accepted coun
 
 Release 1.0 is the build of run 016. Its flow ran from a clean clone of commit 02e788b into an empty build folder and took 8,526 s to its first sign-off run, which found one tie cell with a 198-pin net over the slew limit and a fault entry that could not run on a clean copy. After both fixes (commit 12fed4f), `make signoff` ran again in the same folder, and only the ECO stage and the steps after it ran. Its sign-off run gave `SIGNOFF PASS iommu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record`. The views of that build were then committed (commit be7e9d5), and a whole sign-off run with the views held equal to a rebuild gave the verdict below. Nothing is open in `signoff/pending`.
 
-RELEASE_VERDICT
+| Run | Verdict |
+|---|---|
+| `make signoff`, clean clone of 02e788b to the first sign-off | 8,526 s, `SIGNOFF FAIL`: one tie net over the slew limit, one fault entry that could not run |
+| `make signoff` again after commit 12fed4f (ECO stage onward) | 3,036 s, `SIGNOFF PASS iommu: 29 passed`, project checks pass |
+| `signoff run --record`, views committed (be7e9d5) | 1,557 s, `SIGNOFF PASS iommu: 30 passed; not applicable: frozen, antenna, levels, record` |
+| `signoff run --release` | 1,494 s, `SIGNOFF PASS iommu: 31 passed; not applicable: frozen, antenna, levels` |
 
 What was closed since run 012: setup at the slow corner (-11.5 to +16.2 ps) by clocking the capture registers of the merge-or-allocate decision late, shift-mode hold (-1.1 to +6.5 ps) by timing the gated registers in the shift-mode repair and an 8 ps margin, the VSS drop (3.58% to 2.38%) by seven M7 VSS straps over the walk cache, and the M4 marker between the walk-cache macros by a 48 nm gap. The runs behind each change are 013 to 016 in `runs/`.
 
