@@ -222,3 +222,34 @@ Checks of the final database
 
 ``make signoff`` runs ``checks/check_floorplan.py``, ``checks/check_cells.py`` and the scan shift simulation on ``build/flow/9_eco.odb`` after the sign-off run, and the GDS rule of the flow runs ``checks/check_layers.py`` on the stream before it is kept. In run 012 all four passed: the floorplan check 9 of 9 (utilization 51.47% at the floorplan), the cell check 3 of 3 (61,197 standard cells, +9.3% on the plan, 5.6% SLVT), the scan shift simulation on all 16 chains of the final netlist, and no shape on M8, M9, V7 or V8 in ``9_eco.gds``. The SDC sets no limit on clock-path slew, so no slew check at every clock pin is made here; the flow checks the clock-pin slew at the typical corner after the tree and after the ECO (60 ps, 38.7 ps in run 012), and sign-off's clocks check measures it as well.
 
+
+Timing-model check
+------------------
+
+``make check-model`` holds each hand-off timing model to the flat routed timing. For every mode (func, shift) and corner (slow, typical, fast) it runs three ``sta`` sessions of ``checks/check_model.tcl``, six modes and corners side by side:
+
+1. ``CHECK_SIDE=flat`` reads only the hand-off views: ``iommu.v``, ``iommu.spef`` and the resolved SDC ``iommu_MODE_CORNER.sdc``, with the kit's Liberty of that corner (and the SRAM Liberty). The shift mode needs the kit's SEQ Liberty with the condition of the ICG's GCLK arc removed, as the sign-off timing reads it, so the check reads such a copy, written under ``build/views-work/liberty``, in every session. The session records the setup and hold slack of a rising and a falling transition at every port, and the early and late clock arrival at each ``-reference_pin`` of the port budgets. It records them twice: with the SDC's driving cells (``BUFx2_ASAP7_75t_R``) and 10 fF loads (case ``sdc``), and with every driving cell replaced by ``BUFx4_ASAP7_75t_R`` and every load by 4 fF (case ``other``, ``CHECK_DRIVER`` and ``CHECK_LOAD``), reading the extraction again after the loads change.
+2. ``CHECK_SIDE=model CHECK_CASE=sdc`` builds a top with one instance of the model, reads ``iommu_MODE_CORNER_early.lib`` with ``read_liberty -min`` and ``iommu_MODE_CORNER_late.lib`` with ``-max``, and applies the same SDC line by line. A budget with a ``-reference_pin`` is stated against the clock port: the flat session's late arrival at that pin is added to a ``-max`` budget and its early arrival to a ``-min`` one, and an output budget takes them away. The SRAM derates, which name library cells that the top does not hold, and ``current_design`` are left out; the block's derates are inside the model, so the instance gets derates of 1.0 on cell delays and checks, as the views notes tell chip integration to do. Any other command in the SDC fails the check.
+3. ``CHECK_SIDE=model CHECK_CASE=other`` does the same with the other driving cell and load on the top, in a session of its own, because the budgets that ``write_sdc`` gives carry ``-add_delay``.
+
+Nothing is added to or taken from either side's slack. A port that is held by case analysis, and an input whose fanout reaches no timing check, time nothing on either side; a clock port must carry both clock-tree arcs. For every other port the check compares the four slacks of each case, and fails on a difference beyond the tolerance, an arc that one side has and the other has not, a port missing on either side, a missing file or an unparsed line. It writes every difference to ``build/views-work/check_model_MODE_CORNER_CASE.differences`` and prints, for each case, the most pessimistic and the most optimistic difference and the widest one for input setup, input hold, output setup and output hold.
+
+Tolerance
+~~~~~~~~~
+
+The tolerance is 5 ps, 0.5% of the ``core_clk`` period, on each slack and in either direction. It has to cover what a Liberty model of the block cannot hold, and nothing more:
+
+* The port net is one lumped capacitance on the pin. The driver in the top sees the whole net at once, while in the flat timing the net's wire resistance hides part of it from the driver. The clock arrival at the block moves by the difference in the driver's delay, and every port of that clock moves with it, setup one way and hold the other. The longest port net is ``core_clk``'s, 10.3 fF, mostly the wire from the north edge to the clock multiplexer; into it a ``BUFx2`` is about 3.3 ps slower lumped than in the flat timing at the typical corner, and a ``BUFx4`` about 2.6 ps.
+* The tables are interpolated linearly between grid points (clock transition 10, 25, 50 and 100 ps; data transition 5 to 320 ps; load 1 to 64 fF, each a factor of two), and the characterization drives each pin with an ideal ramp where the check's driver gives a cell's waveform. The shift mode, whose clock net is short, shows these alone: at most 2.1 ps (hold of ``s_axil_awaddr[7]`` at the slow corner).
+
+The two do not add on the same slack beyond what was measured: the worst difference in the six modes and corners was 3.59 ps (setup of ``rsp_tag[7]``, func mode, typical corner, ``BUFx2`` case, release 1.1 views). 5 ps leaves 1.4 ps above it. The errors the check exists to catch are larger: a model that counts the SDC's driver into its arcs again gave 23 to 33 ps on the clock ports and 2 to 13 ps on the data ports (release 1.0 models), an output hold taken at the late delay gives the spread between late and early clock-to-output delay, 15.6 to 28.2 ps (release 1.0 models), and a lost arc is caught as missing whatever its size. A driver counted twice on a short data net (about 2 ps) would pass; the clock ports, whose driver is counted into every arc of their clock, would not.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+Two faults of sign-off's configuration (``signoff/iommu.toml``) plant a bad model in a copy of the project and its build and run ``make check-model VIEWS_CASES=func:typical``, which must then fail. Sign-off's faults check ran both on the views of this release, built from the run 016 database, with the unchanged copy passing first (``sdc case: pass`` and ``other case: pass``):
+
+* ``dropped_arc`` (``tests/faults/drop_arc.tcl``) removes the setup arc of ``req_valid`` from both libraries of the pair. The check failed with ``arc missing: setup of req_valid, rise (flat 259.295 ps, none in the model)`` and the same for the falling transition, and nothing else.
+* ``late_output_hold`` (``tests/faults/late_hold.tcl``) overwrites the early library with the late one, so the outputs' hold is timed with the late clock-to-output delays. The check failed with ``350 slacks beyond 5.0 ps in hold of outputs``, every output hold slack of the mode, the widest 72.11 ps optimistic (``scan_out[0]``, falling).
+
+A missing library, figure file or SDC stops the check with ``is missing, run make views first``, and a line of the SDC with a command that the check does not know stops it with ``unknown command in the SDC``.

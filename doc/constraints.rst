@@ -133,7 +133,7 @@ The files hold no false path, multicycle path, disabled arc or clock group. The 
 Reading the files
 ~~~~~~~~~~~~~~~~~
 
-The flow reads ``iommu_func.sdc`` in synthesis and in every stage of its own, and ``iommu_shift.sdc`` in the shift-mode hold repair of its ECO. ORFS takes the ABC clock period from the first ``-period`` in the file, which is the 1000 ps of ``core_clk``. Before the clock tree, ``at_mean_arrival`` returns ``-clock`` alone. Between the clock tree and timing repair, set ``::clock_tree_built`` to 1 and read the file again, so that the port delays move to the reference pins. Sign-off reads both files, one mode at a time, as they stand.
+The flow reads ``iommu_func.sdc`` in synthesis and in every stage of its own, and ``iommu_shift.sdc`` in the shift-mode hold repair of its ECO. ORFS takes the ABC clock period from the first ``-period`` in the file, which is the 1000 ps of ``core_clk``. Before the clock tree, ``at_mean_arrival`` returns ``-clock`` alone. Between the clock tree and timing repair, set ``::clock_tree_built`` to 1 and read the file again, so that the port delays move to the reference pins. Sign-off reads both files, one mode at a time, as they stand. For the hand-off, ``make views`` reads each file as sign-off does, one corner at a time, and writes it back with ``write_sdc`` as ``iommu_MODE_CORNER.sdc``: every budget then names the register clock pin that the helper chose at that corner, and the file sources nothing (Autunite-IOMMU integration notes, Hand-off views).
 
 In the shift mode, OpenSTA passes no rising edge through an ``ICGx1`` cell whose SE pin is held at 1, so OpenROAD leaves the registers behind the clock gates untimed. Sign-off times them. To time them in OpenROAD, remove the case analysis on ``scan_en`` after reading the shift file (``unset_case_analysis [get_ports scan_en]``). This times the functional and scan inputs of every flip-flop, which covers the shift paths.
 

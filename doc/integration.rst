@@ -361,7 +361,7 @@ The workload runs on the final netlist with extracted parasitics at the 1.0 GHz 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed design to ``build/views/``.
+``make views`` writes the views of the routed design to ``build/views/``, with notes on how to read them (``README.txt``). The timing models, the resolved constraints, the abstract LEF and the notes are also committed under ``views/``, and sign-off's rebuilt check holds them equal to what ``make views`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -373,22 +373,103 @@ Hand-off views
    * - Abstract LEF
      - The outline, the M5 signal pins, the M7 supply straps as pins, and the routing obstructions.
    * - Liberty
-     - Timing models of ``iommu`` at the slow, typical and fast corners, each written from the routed design and its extraction with the func constraints.
+     - ``iommu_MODE_CORNER_early.lib`` and ``iommu_MODE_CORNER_late.lib`` for the func and shift modes at the slow, typical and fast corners: twelve libraries, a pair for each mode and corner.
    * - Netlist
-     - Verilog netlist of the routed design.
+     - Verilog netlist of the routed design, without fill and tap cells.
    * - SPEF
-     - Parasitics extracted from the routed design.
+     - Parasitics extracted from the routed design. The platform's extraction rules hold one corner, so one extraction serves all three corners.
    * - SDC
-     - ``iommu_func.sdc`` and ``iommu_shift.sdc``, with the clocks propagated as sign-off reads them.
+     - ``iommu_MODE_CORNER.sdc``, each mode's constraints as the sign-off timing read them at that corner, written back by ``write_sdc``.
    * - Pin order
      - ``iommu_pins.txt``, the reference for the pin order.
 
-The SRAM macros have a typical Liberty view only, which every corner uses with a 10% derate. Any figure that rests on the macros' timing, in the models or in the slack of the slow and fast corners, is therefore an estimate. There is no model of the shift mode, so you time the scan ports at chip level with the shift constraints.
+Reading the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty models are written without the SDC's derates, because an arc holds one delay, so the chip's own analysis applies its derates. Each model is checked against the flat routed timing at its corner by ``make check-model``, which times the model alone under the func port budgets and compares every port's setup and hold slack within 5 ps. Two limits of a one-arc model remain, and you must allow for them:
+Read the pair of your mode and corner, the early library with ``read_liberty -min`` and the late one with ``read_liberty -max``. Both hold the same setup, hold, recovery and removal arcs, the same clock-tree arcs and the same pin capacitances, and differ in the clock-to-output arcs, which hold the early or the late delays. Reading the late library alone makes hold at the outputs optimistic by the spread between the late and early clock-to-output delay (up to 28 ps at the slow corner).
 
-* Each input arc and clock arc includes the delay of the SDC's driving cell (``BUFx2_ASAP7_75t_R``) into the port net, 2 ps to 13 ps on data inputs and about 33 ps on ``core_clk`` and 23 ps on ``cfg_clk`` at the typical corner. A chip analysis that also applies a driver counts it twice.
-* An output arc holds only the late clock-to-output delay, so the model's output hold is optimistic by the gap between the late and the early arrival, at most 28.2 ps at the slow corner, 19.7 ps at typical and 15.6 ps at fast (run 016).
+Every arc is characterized at the pin, without the SDC's driving cells and loads. Constraint tables are indexed by the transition at the clock pin (10 to 100 ps) and at the data pin (5 to 320 ps), delay and output transition tables by the clock pin's transition and the output load (1 to 64 fF). An input pin's capacitance is that of its port net inside the block, pins and wire, and the net's delay is inside the arcs; put your own driver on the pin. ``max_transition`` and ``max_capacitance`` give the characterized range.
+
+The arcs carry the block's derated timing, 0.95 early and 1.05 late, and 0.90 and 1.10 on the SRAM macros, whose Liberty views are typical only. Apply no derate to the model instance (``set_timing_derate -early 1.0`` and ``-late 1.0`` with ``-cell_delay`` and ``-cell_check`` on the instance), and your own derates to the cells and nets around it. Any figure that rests on the macros' timing, in the models or in the slack of any corner, is an estimate.
+
+The shift models time every port against ``scan_clk``, as the shift constraints do. In shift mode every clock gate has SE held at 1, and OpenSTA passes no clock edge through such a gate because of the condition on its GCLK arc in the kit's Liberty. The models were characterized, and the sign-off timing and the model check time the block, with that condition removed from a copy of the SEQ library. If you time the flat netlist in shift mode with the kit's Liberty as it stands, the registers behind the clock gates go untimed.
+
+Insertion delay from the clock-tree arcs, at a 25 ps transition at the clock pin, earliest early and latest late arrival at the register clock pins, derates included (run 016 database, views of this release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, clock
+     - Slow, early / late (ps)
+     - Typical, early / late (ps)
+     - Fast, early / late (ps)
+   * - func, ``core_clk``
+     - 234.1 / 377.7
+     - 181.0 / 289.7
+     - 152.3 / 246.1
+   * - func, ``cfg_clk``
+     - 277.3 / 339.3
+     - 214.1 / 262.0
+     - 179.2 / 220.2
+   * - shift, ``scan_clk``
+     - 312.1 / 465.6
+     - 232.9 / 347.9
+     - 189.7 / 288.0
+
+The early figure is the earliest arrival of any register of the clock, the late figure the latest, so the span includes the registers that the clock stage clocks late on purpose. These arcs are measured at the pin, without a driver; the release 1.0 models held the SDC's ``BUFx2`` delay in them as well (about 33 ps on ``core_clk`` and 23 ps on ``cfg_clk`` at typical).
+
+``make check-model`` compares every port's setup and hold slack, for a rising and a falling transition, between the model pair and the flat timing of the netlist and the extraction under the resolved SDCs, at the three corners in both modes, once with the SDC's ``BUFx2`` drivers and 10 fF loads and once with ``BUFx4`` drivers and 4 fF loads on both sides. The tolerance is 5 ps (checks documentation, Timing-model check). The worst difference was 3.59 ps, on the setup of ``rsp_tag[7]`` in func mode at the typical corner with the ``BUFx2`` drivers (``make check-model`` on the run 016 database with these views); the shift mode stayed within 2.1 ps. A Liberty pin holds its port net as one lumped capacitance, so your driver sees the whole net at once, where in the flat timing the net's resistance hides part of it. On the ``core_clk`` port net (10.3 fF, mostly wire) a ``BUFx2`` is about 3.3 ps slower into the lumped load, so the model clocks the block that much later: input setup and output hold of the ``core_clk`` ports are up to 3.3 ps optimistic and input hold and output setup as much pessimistic. A stronger clock driver shrinks the gap (2.9 ps with ``BUFx4``). Keep that margin at chip level or time the ports flat.
+
+Constraints handed over
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``iommu_MODE_CORNER.sdc`` holds the clocks, the uncertainty, the case analysis, the derates, the driving cells and loads and the port budgets, and sources no other file. It reads in a plain OpenSTA session with ``iommu.v``, ``iommu.spef`` and the kit's Liberty (and the SRAM Liberty); ``make check-model`` reads it so. The sign-off tool's port-budget helper chose, at each corner, the register whose clock arrives nearest the mean as the reference of every budget, and the file names that register's clock pin as ``-reference_pin``. Against the model, whose registers are hidden, state a budget against the clock pin: add the reference pin's late arrival to a ``-max`` input budget and its early arrival to a ``-min`` one, and take them away from output budgets. The reference pins and their arrivals (ps) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Budgets
+     - Early / late arrival (ps)
+     - Reference pin
+   * - func, slow
+     - 242 (``cfg_clk``)
+     - 305.79 / 352.08
+     - ``u_cfg.u_port.s_axil_rdata[4]$_SDFF_PN0_/CLK``
+   * - func, slow
+     - 1,116 (``core_clk``)
+     - 311.93 / 359.89
+     - ``u_replace.g_set[183].order[2]$_DFFE_PP_/CLK``
+   * - func, typical
+     - 242 (``cfg_clk``)
+     - 231.91 / 265.65
+     - ``u_cfg.u_port.s_axil_rdata[4]$_SDFF_PN0_/CLK``
+   * - func, typical
+     - 1,116 (``core_clk``)
+     - 235.50 / 270.92
+     - ``u_pending.valid[57]$_SDFF_PN0_/CLK``
+   * - func, fast
+     - 242 (``cfg_clk``)
+     - 191.73 / 219.22
+     - ``u_cfg.u_port.s_axil_rdata[0]$_SDFF_PN0_/CLK``
+   * - func, fast
+     - 1,116 (``core_clk``)
+     - 194.29 / 225.52
+     - ``u_walk.g_slot[10].u_slot.table_page[16]$_DFF_P_/CLK``
+   * - shift, slow
+     - 1,360 (``scan_clk``)
+     - 355.02 / 410.24
+     - ``u_walk.opening_base[2]$_DFF_P_/CLK``
+   * - shift, typical
+     - 1,360 (``scan_clk``)
+     - 266.38 / 306.12
+     - ``u_pending.valid[57]$_SDFF_PN0_/CLK``
+   * - shift, fast
+     - 1,360 (``scan_clk``)
+     - 219.19 / 251.59
+     - ``u_miss.g_context[12].count[1]$_SDFF_PP0_/CLK``
+
+These are the registers that the sign-off run of run 016 named in its own written constraints (``effective.sdc`` of each mode and corner), the same at all six. The arrivals are those of the flat timing with the SDC's ``BUFx2`` on the clock pin; with another clock driver they move, and ``make check-model`` measures them again for its second case.
 
 Rebuilding the block
 --------------------

@@ -219,6 +219,17 @@ The M7 pitch of 5 um divides the planned 50 um bump pitch, so every bump lands o
 
 The lengths follow from the handshake. The cfg domain samples ``core_rst_n`` only at its own edges, every second core edge, so a core reset must span at least one cfg edge to clear both toggles of the handshake together: 2 core cycles is the least that works, and 4 leaves one more cfg edge of margin. The core domain samples the cfg reset through its registered copy, which stays low for one full cfg cycle, or two core edges, after one cfg cycle of reset: 1 cfg cycle is the least that works, and 2 leaves one cycle of margin. The testbench applies both resets at these minimum lengths, alone and together, from a random state and in every cycle of a transfer between the domains.
 
+Hand-off timing views
+---------------------
+
+The block is handed over with timing models and constraints for each mode (func, shift) and corner (slow, typical, fast). The decisions:
+
+* Form: a pair of Liberty libraries for each mode and corner, the early one read with ``read_liberty -min`` and the late one with ``-max``. Both hold the same checks and clock-tree arcs; the clock-to-output arcs hold the early or the late delays.
+* Arcs at the pin: each arc is characterized with the pin driven by an ideal ramp or loaded by a lumped load, without the SDC's driving cells and loads. An input's capacitance is its port net's, pins and wire.
+* On-chip variation: the arcs carry the block's derates (0.95 and 1.05, SRAM macros 0.90 and 1.10), and the chip applies no derate to the model instance, so the SRAMs' extra derate is kept on every port path.
+* Constraints: each mode's SDC is handed over as sign-off reads it at each corner, with the register clock pin that the port-budget helper chose named as ``-reference_pin`` and no file sourced.
+* Check: every port's setup and hold slack from the model pair equals the flat routed timing within 5 ps, at every mode and corner, with the SDC's drivers and loads and with another driver and load on both sides. The tolerance is derived in the Autunite-IOMMU checks (Timing-model check).
+
 RTL freeze
 ----------
 

@@ -4,9 +4,16 @@ VIEWS_BUILD := build/views
 VIEWS_WORK := build/views-work
 VIEWS_COMMITTED := views
 VIEWS_CORNERS := slow typical fast
+VIEWS_MODES := func shift
 VIEWS_THREADS := $(if $(filter-out 1 2,$(FLOW_THREADS)),2,$(FLOW_THREADS))
+# Mode and corner sessions side by side: at 2 threads each, six fill 12 cores
+VIEWS_JOBS ?= 6
 VIEWS_FINAL := $(FLOW_BUILD)/9_eco
 CHECK_MODELS := $(VIEWS_BUILD)
+# The second case of the model check: another driving cell and load on both sides
+CHECK_DRIVER := BUFx4_ASAP7_75t_R
+CHECK_LOAD := 4
+VIEWS_CASES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode):$(corner)))
 
 .PHONY: views views-commit check-model
 
@@ -17,16 +24,6 @@ views_time = start=$$(date +%s); $(1); status=$$?; \
 views_openroad = set -o pipefail; env FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
   PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_WORK=$(abspath $(VIEWS_WORK)) $(1) \
   $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(2) 2>&1 | tee $(VIEWS_WORK)/$(3).log
-
-# Write the notes that travel with the views
-define views_notes
-The platform's extraction rules (rcx_patterns.rules) hold one corner, so iommu.spef is a single extraction that serves the slow, typical and fast corners.
-The Liberty models are written in func mode, one corner per session, without the derates of the SDC, which the chip's own analysis applies. The SRAM Liberty views are typical only, so the model figures are estimates.
-The input and clock arcs include the delay of the SDC's driving cell (BUFx2_ASAP7_75t_R) into each port net, as the block was signed off. A chip analysis that drives these pins from its own cells counts a driver twice. At the typical corner this adds 2 to 13 ps to the data inputs, which is pessimistic for setup and optimistic for hold, and about 33 ps (core_clk) and 23 ps (cfg_clk) to the clock arcs.
-Each output arc holds the late delay alone, because a Liberty arc keeps one delay. A hold check on a path that leaves the block is therefore optimistic by the spread between the late and early arrival of the port, which make check-model reports for each corner.
-iommu_func.sdc and iommu_shift.sdc are the constraints as sign-off reads them, with clocks propagated. Their port budgets call at_mean_arrival from /opt/signoff/sdc.tcl, which must be available where they are read.
-endef
-export views_notes
 
 # Build every view from the final database
 # The routed database is checked as a plain file, so that no stamp of the
@@ -42,14 +39,23 @@ views:
 	@if grep -q -E '^\s*(FILLER|TAPCELL)' $(VIEWS_FINAL).v; then \
 	  echo "views: $(VIEWS_FINAL).v still holds fillers or tap cells"; exit 1; fi
 	@$(call views_time,cp $(VIEWS_FINAL).v $(VIEWS_BUILD)/iommu.v,netlist copy)
-	@$(call views_time,tclsh flow/10_views_sdc.tcl constraints/iommu_func.sdc $(VIEWS_BUILD)/iommu_func.sdc \
-	  && tclsh flow/10_views_sdc.tcl constraints/iommu_shift.sdc $(VIEWS_BUILD)/iommu_shift.sdc,constraints)
 	@$(call views_time,$(call views_openroad,VIEWS_LEF=$(abspath $(VIEWS_BUILD)/iommu.lef),flow/10_views_lef.tcl,lef),abstract LEF)
-	@for corner in $(VIEWS_CORNERS); do \
-	  ( $(call views_time,$(call views_openroad,VIEWS_CORNER=$$corner VIEWS_SDC=$(abspath $(VIEWS_BUILD)/iommu_func.sdc) \
-	    VIEWS_LIB=$(abspath $(VIEWS_BUILD))/iommu_$$corner.lib,flow/10_views_model.tcl,model_$$corner),$$corner model) ) || exit 1; \
-	done
-	@echo "$$views_notes" | fold -s -w 100 | sed 's/ *$$//' > $(VIEWS_BUILD)/README.txt
+	@start=$$(date +%s); \
+	  printf '%s\n' $(VIEWS_CASES) | xargs -P $(VIEWS_JOBS) -I @CASE@ bash -c \
+	    'set -o pipefail; mode=$${1%%:*}; corner=$${1##*:}; \
+	     for step in sdc model; do \
+	       env FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) FLOW_THREADS=$(VIEWS_THREADS) \
+	         VIEWS_WORK=$(abspath $(VIEWS_WORK)) VIEWS_OUT=$(abspath $(VIEWS_BUILD)) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
+	         VIEWS_SDC_SOURCE=$(abspath constraints/iommu_$$mode.sdc) \
+	         $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/10_views_$$step.tcl \
+	         > $(VIEWS_WORK)/$${step}_$${mode}_$$corner.log 2>&1 \
+	         || { echo "views: $$step of $$mode $$corner failed, see $(VIEWS_WORK)/$${step}_$${mode}_$$corner.log"; \
+	              tail -5 $(VIEWS_WORK)/$${step}_$${mode}_$$corner.log; exit 1; }; \
+	       grep "^views: wrote" $(VIEWS_WORK)/$${step}_$${mode}_$$corner.log; \
+	     done' _ @CASE@ || exit 1; \
+	  echo "views: constraints and models took $$(( $$(date +%s) - start )) s"
+	@tclsh flow/10_views_notes.tcl $(VIEWS_WORK) $(VIEWS_BUILD) "$(VIEWS_MODES)" "$(VIEWS_CORNERS)" > $(VIEWS_BUILD)/README.txt.partial \
+	  && mv $(VIEWS_BUILD)/README.txt.partial $(VIEWS_BUILD)/README.txt
 	@echo "views: wrote to $(VIEWS_BUILD):"
 	@cd $(VIEWS_BUILD) && ls -l --time-style=+ iommu* README.txt | awk '{printf "views:   %-20s %12d bytes\n", $$NF, $$5}'
 
@@ -58,7 +64,9 @@ views:
 # unchanged and stay equal to what a rebuild writes.
 views-commit:
 	@mkdir -p $(VIEWS_COMMITTED)
-	@for file in iommu.lef iommu_slow.lib iommu_typical.lib iommu_fast.lib; do \
+	@for file in iommu.lef\
+	    $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),iommu_$(mode)_$(corner).sdc \
+	      iommu_$(mode)_$(corner)_early.lib iommu_$(mode)_$(corner)_late.lib)) README.txt; do \
 	  if ! head -1 $(VIEWS_BUILD)/$$file | grep -q 'Generated by make views'; then \
 	    echo "views: $(VIEWS_BUILD)/$$file has no generator line"; exit 1; fi; \
 	  cp $(VIEWS_BUILD)/$$file $(VIEWS_COMMITTED)/$$file; \
@@ -66,11 +74,23 @@ views-commit:
 	done
 
 # Check each model against the flat timing
+# For each mode and corner, the flat side times the views in a plain sta
+# session and the model side times the model pair; both cases (the SDC's
+# drivers and loads, and CHECK_DRIVER with CHECK_LOAD fF) run in each.
 check-model:
-	@status=0; for corner in $(VIEWS_CORNERS); do \
-	  start=$$(date +%s); \
-	  env CHECK_CORNER=$$corner CHECK_MODELS=$(CHECK_MODELS) VIEWS_WORK=$(VIEWS_WORK) PLATFORM_DIR=$(FLOW_PLATFORM) \
-	    sta -no_init -no_splash -exit checks/check_model.tcl || status=1; \
-	  echo "check_model: $$corner took $$(( $$(date +%s) - start )) s"; \
-	done; \
-	if [ $$status -ne 0 ]; then echo "check_model: a model failed, see above"; fi; exit $$status
+	@mkdir -p $(VIEWS_WORK); rm -f $(VIEWS_WORK)/check_model_*.log.*
+	@start=$$(date +%s); status=0; \
+	  printf '%s\n' $(VIEWS_CASES) | xargs -P $(VIEWS_JOBS) -I @CASE@ bash -c \
+	    'mode=$${1%%:*}; corner=$${1##*:}; log=$(VIEWS_WORK)/check_model_$${mode}_$$corner.log; \
+	     for side in flat model:sdc model:other; do \
+	       env CHECK_SIDE=$${side%%:*} CHECK_CASE=$${side##*:} CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_VIEWS=$(CHECK_MODELS) \
+	         CHECK_WORK=$(VIEWS_WORK) PLATFORM_DIR=$(FLOW_PLATFORM) CHECK_DRIVER=$(CHECK_DRIVER) CHECK_LOAD=$(CHECK_LOAD) \
+	         sta -no_init -no_splash -exit checks/check_model.tcl > $$log.$${side/:/-} 2>&1; status=$$?; \
+	       if [ $$status -ne 0 ] || ! grep -q "^check_model: .*: \(flat timing recorded\|.* case: pass\)" $$log.$${side/:/-}; then \
+	         echo "check_model: $$mode $$corner: $$side failed, see $$log.$${side/:/-}"; exit 1; fi; \
+	     done' _ @CASE@ || status=1; \
+	  for case in $(VIEWS_CASES); do mode=$${case%%:*}; corner=$${case##*:}; \
+	    grep -h "^check_model:" $(VIEWS_WORK)/check_model_$${mode}_$$corner.log.{flat,model-sdc,model-other} 2>/dev/null; \
+	  done; \
+	  echo "check_model: took $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 0 ]; then echo "check_model: a model failed, see above"; fi; exit $$status

@@ -192,12 +192,70 @@ sources.VSS = [
   ["M7", 178.160, 109.860],
 ]
 
-# The timing-model check must catch a model that lost an arc
+# The timing-model check must catch a model that lost an arc, and one whose
+# output hold takes the late delay. Each runs the check on the func mode at
+# the typical corner, which reads the views and the typical Liberty below.
 [[fault]]
 name = "dropped_arc"
 build = "tclsh tests/faults/drop_arc.tcl"
-command = "make check-model"
+command = "make check-model VIEWS_CASES=func:typical"
 says = "arc missing: setup of req_valid"
+needs = [
+  "build/views/iommu.v",
+  "build/views/iommu.spef",
+  "build/views/iommu_func_typical.sdc",
+  "build/views/iommu_func_typical_early.lib",
+  "build/views/iommu_func_typical_late.lib",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib",
+  "build/platform/asap7_m7/lib/NLDM/fakeram_256x128.lib",
+  "build/platform/asap7_m7/lib/NLDM/fakeram7_256x32.lib",
+  "build/platform/asap7_m7/lib/NLDM/fakeram7_128x64.lib",
+]
+
+[[fault]]
+name = "late_output_hold"
+build = "tclsh tests/faults/late_hold.tcl"
+command = "make check-model VIEWS_CASES=func:typical"
+says = "ps in hold of outputs"
+needs = [
+  "build/views/iommu.v",
+  "build/views/iommu.spef",
+  "build/views/iommu_func_typical.sdc",
+  "build/views/iommu_func_typical_early.lib",
+  "build/views/iommu_func_typical_late.lib",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
+  "build/platform/asap7_m7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib",
+  "build/platform/asap7_m7/lib/NLDM/fakeram_256x128.lib",
+  "build/platform/asap7_m7/lib/NLDM/fakeram7_256x32.lib",
+  "build/platform/asap7_m7/lib/NLDM/fakeram7_128x64.lib",
+]
 
 # Hand-off views, rebuilt by make views from the final database
 [[rebuilt]]
@@ -207,3 +265,11 @@ built = "build/views/iommu.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/README.txt"
+built = "build/views/README.txt"
