@@ -32,6 +32,28 @@ set stream [open $output.written]
 set text [read $stream]
 close $stream
 file delete $output.written
+
+# Put the derates of library cells in a fixed order
+# write_sdc gives the SRAM derates in an order that changed from one session
+# to the next (release 1.1 build), so a rebuilt file differed from the
+# committed one. Each such line names one library cell and one of early or
+# late, so the lines of a run commute, and each run is sorted by its text.
+proc library_derate {line} {
+  return [regexp {^set_timing_derate .*\[get_lib_cells \{[^\}]+\}\]$} $line]
+}
+set lines [split $text \n]
+set ordered {}
+set run {}
+foreach line $lines {
+  if {[library_derate $line]} {
+    lappend run $line
+    continue
+  }
+  lappend ordered {*}[lsort $run] $line
+  set run {}
+}
+lappend ordered {*}[lsort $run]
+set text [join $ordered \n]
 if {[regexp -line {^\s*source\s} $text]} {
   puts "views: FAIL: $output would source another file"
   exit 1
