@@ -418,7 +418,7 @@ Insertion delay from the clock-tree arcs, at a 25 ps transition at the clock pin
 
 The early figure is the earliest arrival of any register of the clock, the late figure the latest, so the span includes the registers that the clock stage clocks late on purpose. These arcs are measured at the pin, without a driver; the release 1.0 models held the SDC's ``BUFx2`` delay in them as well (about 33 ps on ``core_clk`` and 23 ps on ``cfg_clk`` at typical).
 
-``make check-model`` compares every port's setup and hold slack, for a rising and a falling transition, between the model pair and the flat timing of the netlist and the extraction under the resolved SDCs, at the three corners in both modes, once with the SDC's ``BUFx2`` drivers and 10 fF loads and once with ``BUFx4`` drivers and 4 fF loads on both sides. The tolerance is 5 ps (checks documentation, Timing-model check). The worst difference was 3.59 ps, on the setup of ``rsp_tag[7]`` in func mode at the typical corner with the ``BUFx2`` drivers (``make check-model`` of run 017, and the same on the run 016 database before it); the shift mode stayed within 2.1 ps. A Liberty pin holds its port net as one lumped capacitance, so your driver sees the whole net at once, where in the flat timing the net's resistance hides part of it. On the ``core_clk`` port net (10.3 fF, mostly wire) a ``BUFx2`` is about 3.3 ps slower into the lumped load, so the model clocks the block that much later: input setup and output hold of the ``core_clk`` ports are up to 3.3 ps optimistic and input hold and output setup as much pessimistic. A stronger clock driver shrinks the gap (2.9 ps with ``BUFx4``). Keep that margin at chip level or time the ports flat.
+``make check-model`` compares every port's setup and hold slack, for a rising and a falling transition, between the model pair and the flat timing of the netlist and the extraction under the resolved SDCs, at the three corners in both modes, once with the SDC's ``BUFx2`` drivers and 10 fF loads and once with ``BUFx4`` drivers and 4 fF loads on both sides. The tolerance is 5 ps (checks documentation, Timing-model check). The worst difference was 3.59 ps, on the setup of ``rsp_tag[7]`` in func mode at the typical corner with the ``BUFx2`` drivers (``make check-model`` of runs 017 and 018, and the same on the run 016 database before it); the shift mode stayed within 2.1 ps. A Liberty pin holds its port net as one lumped capacitance, so your driver sees the whole net at once, where in the flat timing the net's resistance hides part of it. On the ``core_clk`` port net (10.3 fF, mostly wire) a ``BUFx2`` is about 3.3 ps slower into the lumped load, so the model clocks the block that much later: input setup and output hold of the ``core_clk`` ports are up to 3.3 ps optimistic and input hold and output setup as much pessimistic. A stronger clock driver shrinks the gap (2.9 ps with ``BUFx4``). Keep that margin at chip level or time the ports flat.
 
 Constraints handed over
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -474,6 +474,6 @@ These are the registers that the sign-off run of run 016 named in its own writte
 Rebuilding the block
 --------------------
 
-The repository builds from its own checkout and the installed tools: OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (``$FLOW_HOME``), Yosys, KLayout, Icarus Verilog, Verilator and the ``signoff`` command. ``make signoff`` builds everything from the RTL to GDS and runs sign-off. From a clean checkout it takes 2.5 to 5 hours on 15 cores (9,047 s in run 017, 8,526 s in run 016, 17,893 s on another machine of the same kind, most of the spread in the clock stage's serial late-clock step), and it needs about 20 GB of memory for detailed routing.
+The repository builds from its own checkout and the installed tools: OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (``$FLOW_HOME``), Yosys, KLayout, Icarus Verilog, Verilator and the ``signoff`` command. ``make signoff`` builds everything from the RTL to GDS and runs sign-off. From a clean checkout it takes 2.2 to 5 hours on 15 cores (8,012 s in run 018, 9,047 s in run 017, 8,526 s in run 016, 17,893 s on another machine of the same kind, most of the spread in the clock stage's serial late-clock step), and it needs about 20 GB of memory for detailed routing.
 
 The product drops M8, M9, V7 and V8 to save wafer cost, so the block and the chip route and feed power on M1 to M7 only. ``make platform`` derives this technology from the installed kit with ``flow/make_platform.py``. The script copies ``$FLOW_HOME/platforms/asap7`` to ``build/platform/asap7_m7`` and removes V7, M8, V8 and M9, together with V9 and Pad, because these two sit on M9 and would otherwise leave a cut from M7 to Pad. Every via, via rule, track, RC setting and KLayout entry that names a removed layer goes with it. The script stops if an edited file has anything but removals, so the kit's DRC deck and extraction rules are kept unchanged and apply as they are. The ``openlane`` folder is not copied.

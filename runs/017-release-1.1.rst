@@ -139,3 +139,5 @@ Commit f491665 sorts each run of library-cell derate lines in the written SDC; t
 All twenty committed views equalled the rebuilt ones byte for byte. This verdict is on a build that ran ``make views`` a second time in its folder, so it is not the single pass that the release asks for.
 
 A single-pass clean ``make signoff`` of f491665 or later is still to be run; it is what release 1.1 is to be recorded from.
+
+Run 018 is that run: a single pass of commit 1470536 ended ``SIGNOFF PASS``, and release 1.1 is recorded from it.

@@ -4,7 +4,7 @@ Autunite-IOMMU is the I/O address translation unit of one PCIe Gen5 x16 stack of
 
 ![Routed layout, run 016](runs/016-routed.png)
 
-**Status: signed off, release 1.0; release 1.1 views built, single-pass record open.** The block is routed at full size on M1 to M7 and streamed to GDS, and `make signoff` ends `SIGNOFF PASS iommu: 29 passed` with every project check passing (run 016). Release 1.1 keeps that layout and replaces the timing models and constraints (run 017); its single-pass `make signoff` ended with one failed check, see below. Figures that rest on the typical-only SRAM timing views (setup and hold slack) or on the estimated macro power (power, IR drop) are estimates, as the sign-off tool notes.
+**Status: signed off, release 1.1.** The block is routed at full size on M1 to M7 and streamed to GDS. Release 1.1 keeps the layout of release 1.0 (run 016) and replaces the timing models and constraints; one clean, single-pass `make signoff` of commit 1470536 ended `SIGNOFF PASS iommu: 30 passed` with every project check passing, and the release run on the same build ended `SIGNOFF PASS iommu: 31 passed` (run 018). The figures below are those of run 016; run 018 rebuilt the same layout, byte for byte, and its sign-off run gave the same figures. Figures that rest on the typical-only SRAM timing views (setup and hold slack) or on the estimated macro power (power, IR drop) are estimates, as the sign-off tool notes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,21 +27,23 @@ Autunite-IOMMU is the I/O address translation unit of one PCIe Gen5 x16 stack of
 | SLVT share | at most 25% | 10.0% of standard cells | `checks/check_cells.py` (016) |
 | Shapes on M8, M9, V7, V8 | none | none in the GDS | `checks/check_layers.py` (016) |
 | Scan shift, 16 chains | all pass | 16 of 16 | `make scan-sim` (016) |
-| Timing models against flat timing, early and late | within 5 ps | worst 3.59 ps, two modes, three corners, two driver cases | `make check-model` (017) |
+| Timing models against flat timing, early and late | within 5 ps | worst 3.59 ps, two modes, three corners, two driver cases | `make check-model` (017, 018) |
 | Placed instances | about 48,000 | 61,952 standard cells at 16 contexts | `checks/check_cells.py` (016) |
 
 The requirement plans about 48,000 instances. Even at the smallest accepted count of miss contexts (16) the placed design has more, so the specification corrects the planned size to about 56,000, and to about 58,000 with the closure cells (late clock buffers and hold buffers), and the final count is 6.8% above that. Sign-off's locked `cells = 96000` is a ceiling on the synthesized count (53,772), set at twice the estimate because synthesis settings alone move the count by half. One of sign-off's 30 mutants (in a walk arbiter's mask) survives the port-level bench; an assertion in the arbiter catches it in simulation, and `doc/verification.rst` explains why sign-off's mutant still survives.
 
 ## Release 1.1
 
-Release 1.1 keeps the layout of release 1.0 and hands over new timing models and constraints (run 017). For each mode (func, shift) and corner there is a pair of Liberty libraries, early and late, characterized at the pin without the constraints' drivers and loads and with the block's derates inside, and the mode's SDC as sign-off reads it at that corner, with its reference registers named and no file sourced. `make check-model` holds every port's setup and hold slack from the models to the flat timing within 5 ps in both modes at three corners, with two sets of drivers and loads; `doc/integration.rst` (Hand-off views) tells how to read them.
+Release 1.1 keeps the layout of release 1.0 and hands over new timing models and constraints (runs 017 and 018). For each mode (func, shift) and corner there is a pair of Liberty libraries, early and late, characterized at the pin without the constraints' drivers and loads and with the block's derates inside, and the mode's SDC as sign-off reads it at that corner, with its reference registers named and no file sourced. `make check-model` holds every port's setup and hold slack from the models to the flat timing within 5 ps in both modes at three corners, with two sets of drivers and loads; `doc/integration.rst` (Hand-off views) tells how to read them.
 
 | Run | Verdict |
 |---|---|
 | `make signoff`, clean clone of 943535d, single pass (run 017) | 9,047 s, `SIGNOFF FAIL iommu: 29 passed; failed: rebuilt`: five resolved SDCs held their SRAM derate lines in another order; every project check passed, layout identical to run 016 |
-| commit f491665 (derate lines in a fixed order), `make views` again in that folder, `signoff run --release` | 688 s and 1,111 s, `SIGNOFF PASS iommu: 31 passed; not applicable: frozen, antenna, levels`, all 20 views equal to the rebuild |
+| commit f491665 (derate lines in a fixed order), `make views` again in that folder, `signoff run --release` | 688 s and 1,111 s, `SIGNOFF PASS iommu: 31 passed; not applicable: frozen, antenna, levels`, all 20 views equal to the rebuild; not a single pass |
+| `make signoff`, clean clone of 1470536, empty build folder, single pass (run 018) | 8,012 s (6,404 s to the GDS, clock stage 2,101 s), `SIGNOFF PASS iommu: 30 passed; not applicable: frozen, antenna, levels, record`, every project check passed, all 20 views equal to the rebuild, `runs/signoff.csv` unchanged |
+| `signoff run --release` on that build, nothing changed in between (run 018) | 841 s, `SIGNOFF PASS iommu: 31 passed; not applicable: frozen, antenna, levels`, rebuilt 20 of 20, record 17 of 17 |
 
-Release 1.1 is to be recorded from one single-pass clean `make signoff` of f491665 or later, which has not been run yet; until then the signed-off release is 1.0 with its layout unchanged.
+Release 1.1 is recorded from run 018: the layout is that of release 1.0, byte for byte, and its figures are unchanged. Nothing is open in `signoff/pending`.
 
 ## Release 1.0
 
@@ -62,7 +64,7 @@ You need the tools installed on this machine: OpenROAD, OpenROAD-flow-scripts (`
 
 The test command is `make ci`. It runs the sign-off tool's lock, design, bench, coverage and mutant checks on the RTL, the four-state reset check, the flow through global placement and scan stitching, the sign-off tool's early check of the constraints on that database, and the floorplan check. It took 876 s on a clean clone of commit fba9d02.
 
-`make signoff` builds everything from the RTL to `build/flow/9_eco.gds` and the hand-off views (`make views`), runs `signoff run signoff/iommu.toml --record` (which rewrites `runs/signoff.csv`), then the timing-model check, the floorplan check, the cell check and the scan shift simulation on the final database, and fails at the end if any of them missed. From a clean checkout it takes 2.5 to 5 hours on 15 cores: 9,047 s in run 017 (clock stage 2,134 s) and 8,526 s in run 016 (2,487 s) on this machine, and 17,893 s on another machine of the same kind (clock stage 5,632 s). Most of the spread is in the clock stage, whose late-clock step times its candidate registers one at a time on one thread. It needs about 20 GB of memory for detailed routing.
+`make signoff` builds everything from the RTL to `build/flow/9_eco.gds` and the hand-off views (`make views`), runs `signoff run signoff/iommu.toml --record` (which rewrites `runs/signoff.csv`), then the timing-model check, the floorplan check, the cell check and the scan shift simulation on the final database, and fails at the end if any of them missed. From a clean checkout it takes 2.2 to 5 hours on 15 cores: 8,012 s in run 018 (clock stage 2,101 s), 9,047 s in run 017 (2,134 s) and 8,526 s in run 016 (2,487 s) on this machine, and 17,893 s on another machine of the same kind (clock stage 5,632 s). Most of the spread is in the clock stage, whose late-clock step times its candidate registers one at a time on one thread. It needs about 20 GB of memory for detailed routing.
 
 | Command | What it does |
 |---|---|
