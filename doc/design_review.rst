@@ -118,3 +118,38 @@ Second review
      - serious
      - The pending entry keeps a fault code, written from the request's own P2 checks, and its single answer returns it.
      - bench run ``keys``
+
+Release 1.2 review
+------------------
+
+The plan of the release 1.2 ECO (invalidate all on the routed database of release 1.1) was reviewed before the ECO was built. The fixes below belong to the ECO's flow and its sign-off configuration, ``signoff/iommu_inv_all.toml``, rather than to the specification, and the last column names the check that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The ECO copies the fan-in cone of every changed register. The forced match makes the next state of every valid bit depend on ``match_all``, so all 1,024 valid bits are changed registers. Their cones (set index, valid read multiplexers, way and routing comparators) are placed again as new logic without repair, beside the old copy that merge-or-allocate still reads. The start cells are locked and the clock tree is frozen, so the late clocking that closed the decision at +16.2 ps cannot be used, and setup fails at the slow corner. The walk-cache write enables are macro inputs, not registers, so a copy by register leaves them out, and a stale context can still write an old leaf table after the clear.
+     - serious
+     - The routed netlist is patched by hand: one OR gate after each endpoint comparison of the sequence, the ``match_all`` register, and the ``INV_CMD`` check and the ``CONFIG`` bit in the port. Equivalence is proved against the synthesized patched RTL, macro inputs included.
+     - sign-off's equiv and slack checks in the ECO configuration, and the count of added cells in the ECO's run record
+   * - R14
+     - No tried method held every other wire of this database in place. Routing only the changed nets against the kept wires, without guides, left 16 M2 markers. With guides, the router moved neighbouring wires to other tracks, and a repair session with extraction rewrote held wires.
+     - serious
+     - The held nets that block a pin of a new cell are cleared and routed again with guides, and they are counted in ``nets_rerouted``. The parasitics come from a SPEF written in a separate session. Only the layers that a trial route leaves untouched are frozen.
+     - sign-off's routing and frozen checks in the ECO configuration, with ``nets_rerouted`` against its goal
+   * - R15
+     - A frozen table that forbids every change contradicts the ECO's own edits. Gates swept from the netlist count as removed start cells, and a start cell resized to a cell of another footprint is legalized to another site.
+     - moderate
+     - The except list is generated from the patch (added sinks, swept and swapped cells), with a reason for each entry. A start cell is changed only to a cell of the same footprint.
+     - sign-off's frozen check, and the except list beside the patch
+   * - R16
+     - The invalidation control has no clock gate. A ``match_all`` register hung on the nearest gate (the ``INV_PAGE_LO`` write gate or a context's key gate) is not clocked in the command's accept cycle, and the command then runs as an invalidation by endpoint of ``INV_ENDPOINT``.
+     - moderate
+     - The register is clocked from the ungated ``core_clk`` leaf net of the invalidation control's state registers, and its clock-pin slew is checked. It is stitched beside those registers in their scan chain, and hold in shift mode is repaired.
+     - the invalidate-all testbench cases on the ECO netlist through sign-off's gatesim, the scan shift simulation of the changed chain, and sign-off's clock and slack checks

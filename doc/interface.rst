@@ -235,12 +235,20 @@ The cases below are where requests can meet on one address or resource. In each,
      - A descriptor write starts an invalidation by endpoint (below). No translation made from the old descriptor is returned for a request transferred after ``STATUS.INV_BUSY`` has been read as 0.
    * - An invalidation and lookups, walks and merges
      - Once ``STATUS.INV_BUSY`` reads 0, every response that carries a translation made before the invalidation has completed its handshake, no cache holds one, and no walk in progress will fill one. A request transferred after that uses the tables in memory as they were when the invalidation was started, or later.
+   * - Invalidate all and lookups, walks and merges (added in release 1.2)
+     - As for an invalidation, for every endpoint at once. Until INV_BUSY reads 0, a request may still get a translation from before the command, for example from a set that the sweep has not reached yet. A request that misses after the B response never shares a walk that started before the command, and its walk reads every level from memory, because no walk reads or fills the walk cache until INV_BUSY clears.
+   * - A walk that ends during the sweep of invalidate all (added in release 1.2)
+     - A walk that was in progress when the command started fills nothing, so the next request to its page walks again. The requests that waited for it are answered, possibly with the translation from before the command, before INV_BUSY clears. A walk that started later fills the cache. If the sweep has not yet passed that set, the sweep removes the new translation again, and the next request to the page walks once more.
    * - A second invalidation or a descriptor write while ``STATUS.INV_BUSY`` is 1
-     - Refused with SLVERR, with no effect.
+     - Refused with SLVERR, with no effect. This holds for every kind of invalidation, invalidate all included (added in release 1.2). Routing writes and table reads are served.
+   * - A descriptor write after invalidate all (added in release 1.2)
+     - Its invalidation is an invalidation by endpoint of the written endpoint, as in release 1.1. Translations of other endpoints stay in the translation cache.
    * - Responses while ``rsp_ready`` is low
      - The block keeps up to 8 responses. Lookups and answers wait for a free response entry, so none is lost. Requests are still accepted into the intake queue until it is full.
    * - Either reset and traffic
      - As in Clocks and resets above.
+   * - Either reset and invalidate all (added in release 1.2)
+     - A core reset drops it, INV_BUSY reads 0 after the reset, and the tables and caches are invalid in any case. A reset of the AXI4-Lite domain alone lets a started invalidate all run to its end, and its B response is lost, as for the other invalidations.
 
 AXI4 read manager port
 ----------------------
@@ -343,7 +351,7 @@ An access to a core-domain register is passed to the core domain and answered wh
      - ``CONFIG``
      - cfg
      - RO
-     - ``[5:0]`` MISS_CONTEXTS, ``[14:8]`` pending entries (64), ``[19:16]`` output buffer entries (8).
+     - ``[5:0]`` MISS_CONTEXTS, ``[14:8]`` pending entries (64), ``[19:16]`` output buffer entries (8), ``[20]`` invalidate all is implemented (1, added in release 1.2).
    * - 0x008
      - ``CORE_RESET``
      - cfg
@@ -383,7 +391,7 @@ An access to a core-domain register is passed to the core domain and answered wh
      - ``INV_CMD``
      - core
      - WO
-     - ``[0]`` invalidate the endpoint, ``[1]`` invalidate one page of the endpoint. Exactly one bit must be set, or the write is answered SLVERR. The B response is sent when the invalidation has started. Reads return 0.
+     - ``[0]`` invalidate the endpoint, ``[1]`` invalidate one page of the endpoint, ``[2]`` invalidate all (added in release 1.2). The word written must be 1, 2 or 4, or the write is answered SLVERR with no effect. The B response is sent when the invalidation has started. Reads return 0.
 
 .. list-table:: Routing entry (32 bits, one per bus)
    :header-rows: 1
@@ -439,7 +447,10 @@ Table access
    Write the entry into ``TABLE_DATA0`` to ``TABLE_DATA3``, then write ``TABLE_CMD`` with the write bit set. To read an entry, write ``TABLE_CMD`` with the write bit clear, wait for the B response, and read ``TABLE_DATA0`` to ``TABLE_DATA3``.
 
 Invalidation
-   Write ``INV_ENDPOINT`` and, for a page, ``INV_PAGE_LO`` and ``INV_PAGE_HI``, then write ``INV_CMD``. Poll ``STATUS`` until INV_BUSY reads 0. Invalidation by page removes the page's translation and the cached upper levels of its 2 MiB region (page ``[43:9]``). Invalidation by endpoint removes all of the endpoint's translations and cached upper levels. Either one can remove other entries too, which are then fetched again on their next use. A descriptor write is followed by an invalidation by endpoint of its endpoint, which sets INV_BUSY in the same way. Translation goes on during an invalidation.
+   Write ``INV_ENDPOINT`` and, for a page, ``INV_PAGE_LO`` and ``INV_PAGE_HI``, then write ``INV_CMD``. Poll ``STATUS`` until INV_BUSY reads 0. Invalidation by page removes the page's translation and the cached upper levels of its 2 MiB region (page ``[43:9]``). Invalidation by endpoint removes all of the endpoint's translations and cached upper levels. Either one can remove cached upper levels of other regions and endpoints too, which are then fetched again on their next use, but never a translation of another endpoint. A descriptor write is followed by an invalidation by endpoint of its endpoint, which sets INV_BUSY in the same way. Translation goes on during an invalidation.
+
+Invalidate all (added in release 1.2)
+   Write 4 to ``INV_CMD`` and poll ``STATUS`` until INV_BUSY reads 0. Every translation and every cached upper level of every endpoint is removed. ``INV_ENDPOINT``, ``INV_PAGE_LO`` and ``INV_PAGE_HI`` are not used and keep their values. It takes 256 invalidation steps, as an invalidation by endpoint does, and INV_BUSY follows the same rule. Release 1.1 reads ``CONFIG[20]`` as 0 and answers a write of 4 to ``INV_CMD`` with SLVERR, so software that must run on both releases reads ``CONFIG`` first and otherwise invalidates each endpoint in turn.
 
 Performance
 -----------

@@ -15,18 +15,20 @@ You need the Debian package ``rumur`` and gcc. The make targets generate each ch
      - Runs
      - Wall time
    * - ``make model``
-     - The pipeline model in its two configurations and the message model. Each must end with "No error found".
-     - about 4 minutes
+     - The pipeline model and the message model, each in two configurations. Each run must end with "No error found".
+     - about 6 minutes
    * - ``make model-faults``
-     - Seventeen broken variants. Each must report its own error, or the target fails.
-     - about 4 minutes
+     - Twenty-one broken variants. Each must report its own error, or the target fails.
+     - about 5 minutes
 
 A broken variant is the model with its ``FAULT`` constant changed. The target writes the changed copy under ``build/protocol`` and checks that the substitution took place, so a variant never drifts from the model. To look at a counterexample, read the log of the run. A trace without symmetry reduction and with the shortest path comes from ``rumur --threads 1 --symmetry-reduction off``.
 
 Model size
 ----------
 
-Both models run at the smallest size at which requests collide: one endpoint with two pages that share a cache set and a 2 MiB region, two ways, two miss contexts and two pending entries. Every invalidation targets endpoint 0 and page 0, which loses no case because the endpoints and pages are interchangeable in the models. Fields that a state does not use are undefined, so that equal states merge.
+Both models run at the smallest size at which requests collide: one endpoint with two pages that share a cache set and a 2 MiB region, two ways, two miss contexts and two pending entries. Every invalidation by endpoint or by page targets endpoint 0 and page 0, which loses no case because the endpoints and pages are interchangeable in the models. Fields that a state does not use are undefined, so that equal states merge.
+
+Invalidate all (added in release 1.2) differs from an invalidation by endpoint only when a second endpoint holds translations. The message model's ``messages_endpoints`` run therefore has two endpoints with one page each, in which endpoint 1 is covered by invalidate all and by no other kind. With two endpoints and two pages each, the run had explored more than 100 million states after 400 s without ending, well past the 300 s limit.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +38,7 @@ Both models run at the smallest size at which requests collide: one endpoint wit
      - Pipeline model
      - Block
    * - Endpoints, pages
-     - 1, 2
+     - 1, 2 (2, 1 in the endpoints run)
      - 1, 2
      - 256 endpoints, 2\ :sup:`44` pages
    * - Ways, sets
@@ -122,6 +124,8 @@ The message model has these units: the request port, the lookup pipeline with th
      - configuration port, P0, P1
      - no table access was started
 
+Invalidate all (added in release 1.2) is a fifth kind of invalidation start. As for the other ``INV_CMD`` commands, the tables in memory change before it starts, here those of every endpoint. Its stale marking covers every open context, its sweep step matches every valid way, and the walk cache is blocked for every endpoint, both for the lookup at the start of a walk and for the write at its end. The walk-cache clear of an invalidation by endpoint or invalidate all empties the whole walk cache, as in the block, and that of an invalidation by page empties the entry of endpoint 0. With one endpoint, invalidate all is the same as an invalidation by endpoint, so the model leaves it out of such runs.
+
 Because the channels can hold messages for any time, the model replaces the two timed margins of the specification with orders. A closing context is freed only once its fill and its answers have passed P1, which is what the two Closing cycles give in the pipeline. A stale marking waits while a lookup result is in the P0 to P1 channel, because in the pipeline the one lookup between its read and its decision decides at the marking edge. A descriptor write starts its invalidation after it has passed P1, where the message model also makes the P2 checks.
 
 The message model leaves out the forward compare, the output buffer reservation, the slot arbitration, the access-key and length faults, and the P2 release of a context that P1 has just opened. It decides hit, release, merge and allocate at once in P1. With three request IDs it reaches 35 million states, and the liveness proof does not end within five minutes, so it runs with two. Cancel and replay still occur with two, for example when one context is stale and still walking and the other has not been freed yet.
@@ -136,6 +140,8 @@ The model holds the P1 to P3 registers, the output buffer with its reservations 
 The environment chooses, in each cycle, whether a request arrives and with which page, whether ``rsp_ready`` is 1, whether one walk returns and whether it returns a leaf or a fault, whether an invalidation starts and of which kind, and when the walk-cache clear ends. The kinds are invalidation by endpoint, invalidation by page, a descriptor write with a new table base and a descriptor write that makes the endpoint invalid. For an invalidation command, the tables in memory change at the start.
 
 With access-key faults and invalidations together, an earlier version of the model passed 39 million states in ten minutes without finishing, so the pipeline model runs twice. The default run has every invalidation and requests that pass their key. The key run has requests that may fail their key and no invalidation.
+
+The pipeline model has no invalidate all. The command runs through the cycles of an invalidation by endpoint and only forces the endpoint comparisons to match, and with one endpoint the two are the same.
 
 The pipeline model leaves out the routing table and routing writes, requests that are not keyed, bypass and range rules other than an invalid descriptor, length and permission faults, the separate reads of a walk and their AXI4 IDs, the post-reset sweep, both resets and table reads. A walk is one event with any latency. The walk cache has one entry for the endpoint's region. With two pages in two ways a fill never finds the set full, so the pseudo-LRU state is not modelled.
 
@@ -152,7 +158,7 @@ Properties
      - Each request state is backed by a message or an entry, and an answer or response that finds its request in another state is an error.
      - Every accepted request is held in exactly one place (intake queue, P2 or P3, pending entry, answer in flight, output buffer), and a response for a request that is not outstanding is an error.
    * - No translation from before an invalidation leaves after INV_BUSY has cleared
-     - When INV_BUSY clears, no valid way, walk-cache entry, context, lookup result or response holds a translation that was made from the tables before the change.
+     - When INV_BUSY clears, no valid way, walk-cache entry, context, lookup result or response holds a translation that was made from the tables before the change. After invalidate all this covers every endpoint.
      - The same check, over the ways, the walk cache, the contexts, the stages and the output buffer.
    * - No tag sits in two valid ways of one set
      - Invariant over the ways.
@@ -185,17 +191,22 @@ The last runs of ``make model`` and ``make model-faults`` gave the figures below
    * - ``pipeline`` (default)
      - 7,235,553
      - 25,771,895
-     - 107 s
+     - 104 s
      - no error
    * - ``pipeline_keys``
      - 466,582
      - 1,032,830
-     - 4 s
+     - 5 s
      - no error
    * - ``messages``
      - 4,956,273
      - 16,878,487
-     - 84 s
+     - 79 s
+     - no error, liveness proved
+   * - ``messages_endpoints``
+     - 6,819,883
+     - 22,666,646
+     - 104 s
      - no error, liveness proved
 
 Each broken variant fails with the error that its property gives.
@@ -257,6 +268,18 @@ Each broken variant fails with the error that its property gives.
    * - ``messages_mark_during_lookup``
      - the stale marking may fall between a lookup's read and its decision
      - no tag sits in two valid ways of one set
+   * - ``messages_all_skips_contexts``
+     - invalidate all marks only the contexts of endpoint 0 (endpoints run)
+     - translation from before the invalidation can be used after INV_BUSY cleared
+   * - ``messages_all_skips_ways``
+     - invalidate all sweeps only the ways of endpoint 0 (endpoints run)
+     - translation from before the invalidation can be used after INV_BUSY cleared
+   * - ``messages_all_walk_cache_lookup_open``
+     - during invalidate all, walks of endpoint 1 look up the walk cache (endpoints run)
+     - translation from before the invalidation can be used after INV_BUSY cleared
+   * - ``messages_all_walk_cache_fill_open``
+     - during invalidate all, walks of endpoint 1 write the walk cache (endpoints run)
+     - translation from before the invalidation can be used after INV_BUSY cleared
 
 Findings
 --------
@@ -347,6 +370,9 @@ Closing length
 Stale marking and the lookup window
    In the message model, a stale marking that falls between a lookup's read of the ways and its decision puts one tag into two ways. The lookup read the set before a fill, then finds the filling context stale, opens a new context and fills again. The pipeline meets the rule because that window is one edge. A register inserted between the macro outputs and P1 to gain timing would widen it, and would also leave the forward compare one stage short. The models must then be run again with the extra stage.
 
+Invalidate all
+   The rule as the specification gives it passed the endpoints run, and no counterexample came up while the model was written. Each of the four broken variants, one for each group of OR gates that the command adds, fails within seconds on endpoint 1, which only invalidate all covers. The testbench cases below repeat their counterexamples at the ports.
+
 Margins
    Two timed rules of the specification hold with one cycle to spare. Marking the contexts stale one cycle after the descriptor write's slot, not two, passed the default run. Draining only the responses in P3 and the output buffer, not P1 to P4, also passed. Both were single runs of the default configuration with the change made by hand. The specification needs no change for them.
 
@@ -363,6 +389,20 @@ Release of a merged request by a descriptor write
 
 Reuse of a context right after its last answer
    This case is not a counterexample, but it checks the Closing reason above in the RTL. Open every context with one request each and hold all read data. Queue one more request to a new page, which is cancelled and replayed while no context is free. Return one walk. The waiting request then opens the freed context at the first possible cycle, while the last answer of the old context is in P3. Each response must carry its own page's real address.
+
+The four cases below (added in release 1.2) repeat the counterexamples of the invalidate-all variants at the ports. In each of them ``INV_ENDPOINT`` holds endpoint E0, which carries no traffic in the case, and the traffic is on endpoint E1. A command that ran as an invalidation by endpoint of ``INV_ENDPOINT`` therefore fails every case. ``rsp_ready`` is held at 1.
+
+Stale marking of every endpoint
+   In the model's trace, a request to E1 opens a context, and its walk reads the old tables. The tables change and invalidate all starts. The marking skips the context, the sweep and the walk-cache clear end, and INV_BUSY clears while the context still holds the old translation, which it fills later. At the ports, send a request to page X of E1, which misses, and hold its leaf read data. Change the leaf TCE of X and write 4 to ``INV_CMD``. Return the read data from 0 to 12 cycles after the B response, one run per offset. The request is answered once, with the old or the new translation, and INV_BUSY must stay 1 until that answer has completed its handshake. After INV_BUSY reads 0, a request to X of E1 must read the leaf TCE again and carry the new translation.
+
+Sweep of every endpoint
+   In the model's trace, page X of E1 is walked, filled and answered. The tables change and invalidate all starts. Neither sweep step clears the way that holds E1, and INV_BUSY clears with the old translation valid. At the ports, translate X of E1 and confirm the fill with a hit. Change the leaf TCE of X, write 4 to ``INV_CMD`` and wait until INV_BUSY reads 0. A request to X of E1 must miss, read the leaf TCE and carry the new translation. Repeat with the four ways of one set held by four endpoints other than E0, and in sets 0 and 255.
+
+Walk-cache lookup blocked for every endpoint
+   In the model's trace, a full walk of E1 fills the walk cache and is answered. The tables change and invalidate all starts and marks. A second request to E1 misses and opens a context after the marking, and its walk takes the old leaf table from the walk cache before the clear. INV_BUSY clears while that context holds the old translation. At the ports, give E1 a depth of 2 or more and walk page X of E1, so that the walk cache holds the leaf table of the 2 MiB region of X. Point the region's level-1 TCE at a new leaf table and write 4 to ``INV_CMD``. Send a request to page Y of the same region from 0 to 8 cycles after the B response, one run per offset. Its walk must read every level from the root (D reads at depth D), and after INV_BUSY reads 0 a request to Y must carry the translation from the new leaf table.
+
+Walk-cache write blocked for every endpoint
+   In the model's trace, a request to E1 opens a context whose full walk reads the old tables. Invalidate all starts and marks the context stale, and the sweep and the walk-cache clear end. The walk then returns and writes the old leaf table into the walk cache, and INV_BUSY clears with that entry valid. At the ports, give E1 a depth of 2 or more with no walk-cache entry for the region of X. Send a request to page X of E1 and hold its leaf read data once the upper levels have been read. Point the region's level-1 TCE at a new leaf table and write 4 to ``INV_CMD``. Return the leaf data from 0 to 12 cycles after the B response, one run per offset. After INV_BUSY reads 0, a request to page Y of the same region must read every level from the root and carry the translation from the new leaf table.
 
 Decisions
 ---------
@@ -383,3 +423,7 @@ The documents leave these points open. The models decide them as a user of the b
 * The P0 compare also sees the key left in a free context. The clear for a context opened at that edge hides it.
 * Among fill, answer and invalidation step the grant rotates in that order. Within a source the lowest context or entry goes first.
 * ``req_ready`` is 1 when the intake queue held fewer requests than its depth after the previous edge.
+* Invalidate all has no target, so ``INV_ENDPOINT`` and the page registers play no part in it (added in release 1.2).
+* Before invalidate all starts, the tables in memory of every endpoint may have changed.
+* The walk-cache clear of invalidate all and of an invalidation by endpoint empties the whole walk cache. That of an invalidation by page empties the region's set.
+* The walk-cache block of invalidate all covers every endpoint from the marking edge until INV_BUSY clears, for the lookup at the start of a walk and for the write at its end.

@@ -102,6 +102,13 @@ From the marking until the invalidation ends, walks of the endpoint neither read
 
 A descriptor write is an invalidation by endpoint of its endpoint. The write is done first, in its own P0 slot. The contexts are marked stale only after every lookup that read the old descriptor has passed P2, that is two cycles after the write's slot, and the sweep follows. A context opened from the old descriptor is then marked and fills nothing.
 
+Invalidate all (added in release 1.2)
+   Invalidate all runs the sequence of an invalidation by endpoint with every endpoint comparison of the sequence forced to match. The invalidation control holds one more state bit for it, ``match_all``, which is loaded at the command's accept from bit 2 of the command word and cleared by a descriptor write. An OR gate follows each endpoint comparison that the sequence uses: the four way clears of the sweep, the context marks (sixteen at the built size) and the two walk-cache blocks, one for the lookup at the start of a walk and one for the write at its end. Every open context is therefore marked stale, each of the 256 sweep steps clears every valid way of its set, the whole walk cache is cleared as for an invalidation by endpoint, and from the marking until INV_BUSY clears no walk reads or fills the walk cache. The valid bits, the lookup and the merge-or-allocate logic are those of release 1.1.
+
+   A context opened at the marking edge is not marked. Its walk starts after that edge with the walk cache already blocked, so it reads every level from memory. A fill of a context that is not stale can land in a set before the sweep reaches it, and the sweep then clears it, which is more than needed but correct. A fill and a sweep clear of the same way at one edge leave the fill valid.
+
+   The core domain keeps no copy of bit 2 of the command word. The AXI4-Lite side holds the word until the acknowledge, and the invalidation control accepts every command in the cycle after it starts, which is the cycle of the acknowledge, so bit 2 is read while it is still held. An RTL assertion checks that the accept comes in that cycle. ``match_all`` has no reset, because every accept and every descriptor write loads it before the marking that first reads it.
+
 Post-reset sweep
    After ``core_rst_n`` rises, the block writes zeros to all 256 entries of the routing table, the descriptor table and the four ways, one entry of each per cycle, and the walk engine clears its 128 sets. ``req_ready`` rises and ``STATUS.READY`` is set when both have ended.
 
@@ -239,7 +246,9 @@ The final outline that the 52% starting utilization gives is a die of 216.864 x 
 
 A later RTL change needs a reason from a report, a review finding or a failing test, and is listed here with that reason. One has been made since the freeze. The walk arbiter (``iommu_walk_arbiter``) gained an assertion that checks each grant against a plain model of the rotation, because sign-off's mutant 9 in that arbiter survives the port-level bench (Autunite-IOMMU verification plan). The model and the assertion are left out of synthesis, and the synthesized netlist is byte for byte the same as before. The setup miss of run 012 on the pending entries' gate enables is taken up in the clock stage (Clocks and modes) rather than by a registered enable for those gates, so the RTL of the decision is unchanged.
 
+Release 1.2 adds invalidate all (Invalidation) as a functional ECO on the routed database of release 1.1. The RTL under ``rtl/`` stays that of release 1.1, and the change is kept as a patch of it beside the ECO. The patch adds ``match_all`` and its OR gates, accepts the value 4 in the ``INV_CMD`` check of the AXI4-Lite port, sets ``CONFIG[20]`` and adds the assertion on the accept cycle. The patched RTL is synthesized with the release 1.1 settings, and the equivalence check holds the patched routed netlist to it.
+
 Verification
 ------------
 
-The reference model and the self-checking testbench were written from this specification and the interface page alone, not from the RTL. The runs, what each covers and the review findings that they check are listed in the Autunite-IOMMU verification plan. The fill, merge and invalidation rules were model-checked in Murphi while the RTL was written, as described in the Autunite-IOMMU protocol models. The one rule that the models found missing (Pending buffer) was added here, and the testbench checks it on the RTL.
+The reference model and the self-checking testbench were written from this specification and the interface page alone, not from the RTL. The runs, what each covers and the review findings that they check are listed in the Autunite-IOMMU verification plan. The fill, merge and invalidation rules were model-checked in Murphi while the RTL was written, as described in the Autunite-IOMMU protocol models. The one rule that the models found missing (Pending buffer) was added here, and the testbench checks it on the RTL. For release 1.2 the message model gained invalidate all and a run with two endpoints, in which it found no error.

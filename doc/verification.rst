@@ -63,7 +63,7 @@ Checks at the ports
    * - AXI4 read data
      - ``m_axi_rready`` is 1 from the third cycle after a core reset ends, and 0 after a reset edge. Reads issued before a reset are never answered after it.
    * - AXI4-Lite
-     - OKAY, SLVERR or DECERR as the register table gives, with ``bready`` and ``rready`` held high or random. Read data of every register, byte strobes, TABLE_CMD and INV_CMD refused without all four strobes, INV_CMD refused without exactly one bit, refused before ``STATUS.READY`` and while INV_BUSY is 1. ``bvalid`` and ``rvalid`` only for a taken access, and held with their fields until ready. Every ready and valid output is 0 after a cfg reset edge.
+     - OKAY, SLVERR or DECERR as the register table gives, with ``bready`` and ``rready`` held high or random. Read data of every register, byte strobes, TABLE_CMD and INV_CMD refused without all four strobes, INV_CMD refused without exactly one bit (in release 1.2, unless the word is 1, 2 or 4), refused before ``STATUS.READY`` and while INV_BUSY is 1. ``bvalid`` and ``rvalid`` only for a taken access, and held with their fields until ready. Every ready and valid output is 0 after a cfg reset edge.
    * - STATUS
      - READY is 0 after a core reset until the sweep ends. INV_BUSY reads 1 right after an invalidation by endpoint starts and while older responses wait at the response port, and returns to 0.
 
@@ -331,6 +331,43 @@ No test at the ports can tell this apart from the design. The Autunite-IOMMU spe
 
 The arbiter carries an assertion that compares each grant with a plain model of the rotation, which keeps the index of the last grant. With the change of mutant 9 made by hand in the RTL, 11 of the 12 bench runs fail on that assertion (in ``u_walk.u_issue_arbiter`` and ``u_walk.u_access_arbiter``), and all 12 pass on the design. Sign-off's mutant check still finds mutant 9 surviving, because it mutates the synthesized netlist, where the assertion and its model are absent. The model is kept out of synthesis (``ifndef SYNTHESIS``), so that the netlist is byte for byte the one synthesized without it. Mutant 9 therefore stays listed here as a weakness of the port-level bench: no test at the ports tells it apart.
 
+Release 1.2 cases (invalidate all)
+----------------------------------
+
+The testbench of release 1.2 is the release 1.1 testbench with ``eco/inv_all/tb.patch`` applied, which ``make eco-source`` does in ``build/eco/inv_all/src/``. It keeps the twelve runs and their seeds, and adds steps at the end of ``invalidate`` and ahead of the final traffic of ``resets``. The reference model learns invalidate all: once ``STATUS`` reads INV_BUSY 0, every response of every endpoint must use the tables in memory as they were when the command started, or later. ``CONFIG`` must read bit 20 as 1 and bits 31 to 21 as 0 in every run. The sample is 28 cached pages, four for each of seven endpoints, at most two in one cache set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Step
+     - What it checks
+   * - ``invalidate``
+     - refused words
+     - ``INV_CMD`` words 0x5 (bits 0 and 2), 0x6 (bits 1 and 2), 0x7, 0x8, 0x14, 0x104, 0x8000_0004, 0x0001_0002, 0x81 and 0xFFFF_FFFF, and 0x4 without all four strobes, are each answered SLVERR with STATUS idle afterwards, and all 28 pages still hit with no AXI4 read
+   * - ``invalidate``
+     - refused while busy
+     - during invalidate all, ``INV_CMD`` 1, 2 and 4 and a descriptor write are SLVERR, the descriptor reads back unchanged and INV_BUSY stays 1. ``INV_CMD`` 4 is SLVERR during a page invalidation, an endpoint invalidation and a descriptor write, and the other endpoints' 24 pages still hit with no read
+   * - ``invalidate``
+     - fetched again
+     - after INV_BUSY reads 0, each of the 28 pages, sent alone, reads its leaf TCE exactly once, and the first page of each region (23 of them) reads every level
+   * - ``invalidate``
+     - walks across the command (12 rounds)
+     - a leaf read held until the sweep runs fills nothing. A level-1 read held across the command fills no walk-cache entry, so the next miss in that 2 MiB region reads every level. A walk started just after the command, with the old leaf table in the walk cache, reads every level. Most rounds set ``INV_ENDPOINT`` to an endpoint with no traffic, so a command that ran as an invalidation by endpoint fails
+   * - ``invalidate``
+     - traffic (4 rounds of 500 requests)
+     - misses of six endpoints open, walks in flight, six cached pages and one region moved before the command, judged by the reference model
+   * - ``resets``
+     - first cycle after each reset
+     - ``INV_CMD`` 4 in the first cycle after a core reset is SLVERR, and STATUS then reads READY; in the first cycle after a cfg reset it is OKAY and all 28 pages are fetched again
+   * - ``resets``
+     - reset in the sweep
+     - a core reset 0 to 150 cycles into the sweep leaves INV_BUSY at 0 once READY is 1, and a later endpoint invalidation leaves the other endpoints' pages hitting. A cfg reset 0 to 150 cycles into the sweep lets the command finish, and all 28 pages are fetched again
+
+The ``invalidate`` run now takes 52,314 cycles (25,478 in release 1.1), so its cycle limit is 90,000, and ``resets`` takes 40,046 (26,443). All twelve runs pass on the patched RTL in 8.6 s together. Applied to the release 1.1 RTL, the patched testbench fails every run on the ``CONFIG`` check, and the ``invalidate`` and ``resets`` runs also fail in the new steps ("invalidate all (INV_ENDPOINT 00000099) answered SLVERR", then read counts such as "made 0 reads ... expected 2 as the first of its region"). These figures are from runs of ``tests/run_bench.sh`` on the patched copy, not from sign-off.
+
+Each of these changes to a copy of the patched RTL, made by hand one at a time, failed at least one run: ``match_all`` stuck at 0 or at 1, the OR gate left out of the context marks, of the way clears, of the walk-cache read block or of the walk-cache fill block, the port accepting any word with bit 2 (with and without the RTL's own assertion), and ``CONFIG[20]`` read as 0. Stuck at 1 is caught because an invalidation by endpoint or by page must leave the other endpoints' translations in the translation cache (see Decisions).
+
 Decisions
 ---------
 
@@ -346,6 +383,7 @@ The documents leave these points open, and the testbench takes them as a user of
 * In the invalid-descriptor case, a second request taken before the TABLE_CMD write's B response may carry the old descriptor's translation. The Autunite-IOMMU interface lets a request in flight during a table write see the old entry, so UNROUTED is required only after the B response.
 * With ``rsp_ready`` low, exactly 16 hits are taken before ``req_ready`` stays 0. That is the eight output entries, reserved in P0, and the eight intake entries from the Autunite-IOMMU specification.
 * With ``test_mode`` at 1 and ``scan_en`` at 0, a reset clocked by ``scan_clk`` clears every ready and valid output, as it does in functional operation. Nothing else is assumed about test mode.
+* An invalidation by endpoint or by page removes no translation of another endpoint from the translation cache, because the sweep clears only the ways whose endpoint matches. The walk cache is emptied whole by either, so another endpoint's next miss may read every level again (added in release 1.2, where the check catches a ``match_all`` stuck at 1).
 * A leaf TCE read within 10 cycles per context of its request is taken as what serving the contexts in turn guarantees under the load of the rotation step. The documents give no figure.
 
 Not covered

@@ -81,19 +81,25 @@ export backend_via_check
 
 # Stream the GDS
 # The .lyt is written next to the DEF, whose folder its LEF paths count from.
-# The SRAM macros have no layout in the kit and stay empty cells.
-$(FLOW_BUILD)/8_final.gds $(FLOW_BUILD)/9_eco.gds: $(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.odb
+# The SRAM macros have no layout in the kit and stay empty cells. Arguments:
+# the database's folder and its stage name.
+define backend_stream
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output $(FLOW_BUILD)/$*.lyt \
-	  --lef-files $(BACKEND_LEFS) --reference-dir $(FLOW_BUILD)
+	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output $(1)/$(2).lyt \
+	  --lef-files $(BACKEND_LEFS) --reference-dir $(1)
+	mkdir -p $(1)/logs
 	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=iommu \
-	  -rd in_def=$(abspath $(FLOW_BUILD)/$*.def) -rd in_files="$(abspath $(BACKEND_CELL_GDS))" \
-	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $(FLOW_BUILD)/$*.partial.gds) \
-	  -rd tech_file=$(abspath $(FLOW_BUILD)/$*.lyt) -r $(FLOW_HOME)/util/def2stream.py \
-	  2>&1 | tee $(FLOW_BUILD)/logs/$*_gds.log
-	$(PYTHON_EXE) -c "$$backend_via_check" $(FLOW_BUILD)/$*.partial.gds
-	$(PYTHON_EXE) checks/check_layers.py $(FLOW_BUILD)/$*.partial.gds
-	mv $(FLOW_BUILD)/$*.partial.gds $@
+	  -rd in_def=$(abspath $(1)/$(2).def) -rd in_files="$(abspath $(BACKEND_CELL_GDS))" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(abspath $(1)/$(2).partial.gds) \
+	  -rd tech_file=$(abspath $(1)/$(2).lyt) -r $(FLOW_HOME)/util/def2stream.py \
+	  2>&1 | tee $(1)/logs/$(2)_gds.log
+	$(PYTHON_EXE) -c "$$backend_via_check" $(1)/$(2).partial.gds
+	$(PYTHON_EXE) checks/check_layers.py $(1)/$(2).partial.gds
+	mv $(1)/$(2).partial.gds $(1)/$(2).gds
+endef
+
+$(FLOW_BUILD)/8_final.gds $(FLOW_BUILD)/9_eco.gds: $(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.odb
+	$(call backend_stream,$(FLOW_BUILD),$*)
 
 # Draw the routed layout
 # The placement picture's script serves, and the result is cut to 32 colours.

@@ -1,14 +1,14 @@
 # Hand-off views of the routed block
 
-VIEWS_BUILD := build/views
-VIEWS_WORK := build/views-work
-VIEWS_COMMITTED := views
+VIEWS_BUILD ?= build/views
+VIEWS_WORK ?= build/views-work
+VIEWS_COMMITTED ?= views
 VIEWS_CORNERS := slow typical fast
 VIEWS_MODES := func shift
 VIEWS_THREADS := $(if $(filter-out 1 2,$(FLOW_THREADS)),2,$(FLOW_THREADS))
 # Mode and corner sessions side by side: at 2 threads each, six fill 12 cores
 VIEWS_JOBS ?= 6
-VIEWS_FINAL := $(FLOW_BUILD)/9_eco
+VIEWS_FINAL ?= $(FLOW_BUILD)/9_eco
 CHECK_MODELS := $(VIEWS_BUILD)
 # The second case of the model check: another driving cell and load on both sides
 CHECK_DRIVER := BUFx4_ASAP7_75t_R
@@ -21,7 +21,7 @@ VIEWS_CASES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$
 views_time = start=$$(date +%s); $(1); status=$$?; \
   echo "views: $(2) took $$(( $$(date +%s) - start )) s"; exit $$status
 
-views_openroad = set -o pipefail; env FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+views_openroad = set -o pipefail; env FLOW_BUILD=$(abspath $(dir $(VIEWS_FINAL))) VIEWS_SOURCE=$(VIEWS_FINAL) \
   PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_WORK=$(abspath $(VIEWS_WORK)) $(1) \
   $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(2) 2>&1 | tee $(VIEWS_WORK)/$(3).log
 
@@ -44,7 +44,7 @@ views:
 	  printf '%s\n' $(VIEWS_CASES) | xargs -P $(VIEWS_JOBS) -I @CASE@ bash -c \
 	    'set -o pipefail; mode=$${1%%:*}; corner=$${1##*:}; \
 	     for step in sdc model; do \
-	       env FLOW_BUILD=$(abspath $(FLOW_BUILD)) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) FLOW_THREADS=$(VIEWS_THREADS) \
+	       env FLOW_BUILD=$(abspath $(dir $(VIEWS_FINAL))) VIEWS_SOURCE=$(VIEWS_FINAL) PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) FLOW_THREADS=$(VIEWS_THREADS) \
 	         VIEWS_WORK=$(abspath $(VIEWS_WORK)) VIEWS_OUT=$(abspath $(VIEWS_BUILD)) VIEWS_CORNER=$$corner VIEWS_MODE=$$mode \
 	         VIEWS_SDC_SOURCE=$(abspath constraints/iommu_$$mode.sdc) \
 	         $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/10_views_$$step.tcl \

@@ -20,6 +20,10 @@ const
   ANSWER_KEEPS_ENTRY : 5;
   WAIT_IN_P1 : 6;
   MARK_DURING_LOOKUP : 7;
+  ALL_SKIPS_CONTEXTS : 8;
+  ALL_SKIPS_WAYS : 9;
+  ALL_WALK_CACHE_LOOKUP_OPEN : 10;
+  ALL_WALK_CACHE_FILL_OPEN : 11;
 
 type
   Endpoint : 0..ENDPOINTS-1;
@@ -40,7 +44,7 @@ type
     page : Page;
   end;
 
-  Kind : enum { INV_ENDPOINT, INV_PAGE, DESCRIPTOR_VALID, DESCRIPTOR_INVALID };
+  Kind : enum { INV_ENDPOINT, INV_PAGE, INV_ALL, DESCRIPTOR_VALID, DESCRIPTOR_INVALID };
   Phase : enum { IDLE, TABLE_WAIT, WRITING, STARTING, SWEEP, DRAIN };
   RequestState : enum { FREE_ID, QUEUED, IN_PIPE, WAITING, ANSWERING, RESPONDING };
   ContextState : enum { FREE, WALKING, DONE, CLOSING };
@@ -125,7 +129,7 @@ var
 
 function memory_kind(k : Kind) : boolean;
 begin
-  return k = INV_ENDPOINT | k = INV_PAGE;
+  return k = INV_ENDPOINT | k = INV_PAGE | k = INV_ALL;
 end;
 
 function covered(key : Key) : boolean;
@@ -133,15 +137,29 @@ begin
   if phase = IDLE then
     return false;
   end;
-  if kind = INV_PAGE then
+  if kind = INV_ALL then
+    return true;
+  elsif kind = INV_PAGE then
     return key.endpoint = 0 & key.page = 0;
   end;
   return key.endpoint = 0;
 end;
 
-function walk_cache_blocked(endpoint : Endpoint) : boolean;
+-- Invalidate all matches every endpoint where the others match endpoint 0.
+-- The broken variants drop the match for the other endpoints in one place.
+function endpoint_matched(endpoint : Endpoint; skip : 0..11) : boolean;
 begin
-  return FAULT != WALK_CACHE_NOT_BLOCKED & endpoint = 0 & (phase = SWEEP | phase = DRAIN);
+  return endpoint = 0 | (kind = INV_ALL & FAULT != skip);
+end;
+
+function walk_cache_blocked(endpoint : Endpoint; fill : boolean) : boolean;
+begin
+  if FAULT = WALK_CACHE_NOT_BLOCKED | !(phase = SWEEP | phase = DRAIN) then
+    return false;
+  elsif fill then
+    return endpoint_matched(endpoint, ALL_WALK_CACHE_FILL_OPEN);
+  end;
+  return endpoint_matched(endpoint, ALL_WALK_CACHE_LOOKUP_OPEN);
 end;
 
 -- Data read now is newer than the invalidation
@@ -257,9 +275,11 @@ begin
       end;
     end;
   end;
-  if walk_cache[0].valid then
-    if !walk_cache[0].current then
-      return true;
+  for e : Endpoint do
+    if walk_cache[e].valid & (e = 0 | kind = INV_ALL) then
+      if !walk_cache[e].current then
+        return true;
+      end;
     end;
   end;
   for c : ContextId do
@@ -495,7 +515,8 @@ begin
     m.match[w] := false;
     if steps_left = SWEEP_STEPS | kind = INV_PAGE then
       if valid[w] then
-        m.match[w] := word[w].tag.endpoint = 0 & (kind != INV_PAGE | word[w].tag.page = 0);
+        m.match[w] := endpoint_matched(word[w].tag.endpoint, ALL_SKIPS_WAYS)
+          & (kind != INV_PAGE | word[w].tag.page = 0);
       end;
     end;
   end;
@@ -736,7 +757,7 @@ ruleset c : ContextId; ok : boolean do
       error "walk read for a context that is not walking";
     end;
     alias x : context[c] do
-      use_walk_cache := walk_cache[x.key.endpoint].valid & !walk_cache_blocked(x.key.endpoint);
+      use_walk_cache := walk_cache[x.key.endpoint].valid & !walk_cache_blocked(x.key.endpoint, false);
       x.upper_current := x.upper_current & changed(true);
       x.full_walk := !use_walk_cache;
       x.ok := ok;
@@ -763,7 +784,7 @@ ruleset c : ContextId do
       end;
       x.state := DONE;
       x.walk := NO_WALK_MESSAGE;
-      if x.ok & x.full_walk & !walk_cache_blocked(x.key.endpoint) then
+      if x.ok & x.full_walk & !walk_cache_blocked(x.key.endpoint, true) then
         walk_cache[x.key.endpoint].valid := true;
         walk_cache[x.key.endpoint].current := x.upper_current;
       end;
@@ -779,9 +800,11 @@ end;
 
 -- Invalidation start and descriptor write
 
+-- Invalidate all is the same as by endpoint with one endpoint, so it is
+-- left out of such runs.
 ruleset k : Kind do
   rule "start invalidation"
-    phase = IDLE
+    phase = IDLE & (k = INV_ALL -> ENDPOINTS > 1)
   ==>
     kind := k;
     if memory_kind(k) then
@@ -808,10 +831,10 @@ begin
   end;
   start_in_flight := false;
 
-  -- Mark the contexts of the endpoint or region
+  -- Mark the contexts of the endpoint, the region or all
   for c : ContextId do
     if context[c].state != FREE then
-      if context[c].key.endpoint = 0 then
+      if endpoint_matched(context[c].key.endpoint, ALL_SKIPS_CONTEXTS) then
         context[c].stale := true;
       end;
     end;
@@ -838,8 +861,14 @@ begin
     error "walk-cache clear outside an invalidation";
   end;
   walk_cache_clear_in_flight := false;
-  undefine walk_cache[0];
-  walk_cache[0].valid := false;
+
+  -- Clear the region's set for a page, else the whole walk cache
+  for e : Endpoint do
+    if e = 0 | kind != INV_PAGE then
+      undefine walk_cache[e];
+      walk_cache[e].valid := false;
+    end;
+  end;
 end;
 
 rule "start drain"

@@ -64,6 +64,8 @@ endef
 PIPELINE_MODEL := $(MODEL_SOURCE)/iommu_pipeline.m
 MESSAGE_MODEL := $(MODEL_SOURCE)/iommu_messages.m
 KEY_RUN := "KEY_FAULTS : true" "INVALIDATIONS : false"
+# Two endpoints, so that invalidate all differs from invalidation by endpoint
+ENDPOINT_RUN := "ENDPOINTS : 2" "PAGES : 1"
 OLD_TRANSLATION := translation from before the invalidation can be used after INV_BUSY cleared
 
 model:
@@ -72,6 +74,7 @@ model:
 	check pipeline $(PIPELINE_MODEL) pass && \
 	check pipeline_keys $(PIPELINE_MODEL) pass $(KEY_RUN) && \
 	check messages $(MESSAGE_MODEL) pass && \
+	check messages_endpoints $(MESSAGE_MODEL) pass $(ENDPOINT_RUN) && \
 	echo "[model] all protocol models passed"
 
 model-faults:
@@ -111,4 +114,12 @@ model-faults:
 	  'liveness property "every request is answered" violated:' no-deadlock-check "FAULT : 6" && \
 	check messages_mark_during_lookup $(MESSAGE_MODEL) \
 	  'invariant "no tag sits in two valid ways of one set" failed' "FAULT : 7" && \
+	check messages_all_skips_contexts $(MESSAGE_MODEL) \
+	  "$(OLD_TRANSLATION)" "FAULT : 8" $(ENDPOINT_RUN) && \
+	check messages_all_skips_ways $(MESSAGE_MODEL) \
+	  "$(OLD_TRANSLATION)" "FAULT : 9" $(ENDPOINT_RUN) && \
+	check messages_all_walk_cache_lookup_open $(MESSAGE_MODEL) \
+	  "$(OLD_TRANSLATION)" "FAULT : 10" $(ENDPOINT_RUN) && \
+	check messages_all_walk_cache_fill_open $(MESSAGE_MODEL) \
+	  "$(OLD_TRANSLATION)" "FAULT : 11" $(ENDPOINT_RUN) && \
 	echo "[model] every broken variant failed as it must"

@@ -4,7 +4,7 @@ Autunite-IOMMU is the I/O address translation unit of one PCIe Gen5 x16 stack of
 
 ![Routed layout, run 016](runs/016-routed.png)
 
-**Status: signed off, release 1.1.** The block is routed at full size on M1 to M7 and streamed to GDS. Release 1.1 keeps the layout of release 1.0 (run 016) and replaces the timing models and constraints; one clean, single-pass `make signoff` of commit 1470536 ended `SIGNOFF PASS iommu: 30 passed` with every project check passing, and the release run on the same build ended `SIGNOFF PASS iommu: 31 passed` (run 018). The figures below are those of run 016; run 018 rebuilt the same layout, byte for byte, and its sign-off run gave the same figures. Figures that rest on the typical-only SRAM timing views (setup and hold slack) or on the estimated macro power (power, IR drop) are estimates, as the sign-off tool notes.
+**Status: release 1.1 signed off; release 1.2 (invalidate all, made as a functional ECO on release 1.1) ends `SIGNOFF PASS iommu_inv_all: 30 passed` on its working build (run 019), and its single-pass build from a clean checkout (run 020) is recorded below when it has run.** The block is routed at full size on M1 to M7 and streamed to GDS. Release 1.1 keeps the layout of release 1.0 (run 016) and replaces the timing models and constraints; one clean, single-pass `make signoff` of commit 1470536 ended `SIGNOFF PASS iommu: 30 passed` with every project check passing, and the release run on the same build ended `SIGNOFF PASS iommu: 31 passed` (run 018). The figures below are those of run 016; run 018 rebuilt the same layout, byte for byte, and its sign-off run gave the same figures. Figures that rest on the typical-only SRAM timing views (setup and hold slack) or on the estimated macro power (power, IR drop) are estimates, as the sign-off tool notes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,6 +31,31 @@ Autunite-IOMMU is the I/O address translation unit of one PCIe Gen5 x16 stack of
 | Placed instances | about 48,000 | 61,952 standard cells at 16 contexts | `checks/check_cells.py` (016) |
 
 The requirement plans about 48,000 instances. Even at the smallest accepted count of miss contexts (16) the placed design has more, so the specification corrects the planned size to about 56,000, and to about 58,000 with the closure cells (late clock buffers and hold buffers), and the final count is 6.8% above that. Sign-off's locked `cells = 96000` is a ceiling on the synthesized count (53,772), set at twice the estimate because synthesis settings alone move the count by half. One of sign-off's 30 mutants (in a walk arbiter's mask) survives the port-level bench; an assertion in the arbiter catches it in simulation, and `doc/verification.rst` explains why sign-off's mutant still survives.
+
+## Release 1.2
+
+Release 1.2 adds one command, invalidate all (`INV_CMD` bit 2, `CONFIG[20]` reads 1), and is made as a functional ECO on the routed database of release 1.1, the way a change arrives after hand-off. The release 1.1 RTL, testbench, constraints and flow stay as they are, so `make` still rebuilds the start database; the change lives in `eco/inv_all/` as an RTL patch, a testbench patch, a hand-made netlist patch (`netlist.txt`) and the ECO scripts, and `flow/README.rst` (Release 1.2 ECO) describes the steps. The patch adds one state bit (`match_all`), one or two gates after each endpoint comparison of the invalidation sequence (4 way clears, 16 context marks, 2 walk-cache blocks), five gates for the `INV_CMD` check and one for `CONFIG[20]`: 34 cells, plus 2 buffers on the new nets. No start cell moved, was removed or resized. The new flop hangs on the ungated `core_clk` leaf of `u_inval.by_page` and sits after it in scan chain 7. 219 nets were routed again with every other wire held: 115 whose pins changed, 84 held nets that crossed a new cell on M1, V1 or M2, and 20 held nets beside the one marker of the first routing round. Sign-off's configuration is `signoff/iommu_inv_all.toml`, with a frozen table and goals generated from the patch (`eco/inv_all/frozen.toml`).
+
+The figures below are those of sign-off of `signoff/iommu_inv_all.toml` on the working build of run 019, whose ECO database the single-pass build of run 020 is to rebuild; the status line above names the run that release 1.2 is recorded from. Figures that rest on the typical-only SRAM views or on the estimated macro power are estimates, as for release 1.1.
+
+| Target | Limit | Release 1.2 | Release 1.1 | Source |
+|---|---|---|---|---|
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS iommu_inv_all: 30 passed` | `SIGNOFF PASS iommu: 30 passed` | `signoff run` (019; 018) |
+| Invalidate-all runs on the RTL and the ECO netlist | all pass | 12 of 12 and 24 of 24 | not applicable | sign-off `bench`, `gatesim` (019) |
+| Equivalence of the patched netlist with the resynthesized patched RTL | proved | 6 of 6 items | not applicable | sign-off `equiv` (019) |
+| Hit throughput, hit latency | 1000 per 1000 cycles, 6 cycles | 1000, 5 | 1000, 5 | sign-off `bench` (019) |
+| Line and branch coverage of the patched RTL | 90% | 99.4%, 98.8% | 99.4%, 99.0% | sign-off `coverage` (019) |
+| Mutants caught, all / control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` (019) |
+| Cells added, removed, resized, moved | goals from the patch: 36, 0, 0 | 36, 0, 0, 0 | not applicable | sign-off `frozen`, `goals` (019) |
+| Nets routed again | goal from the patch: 218 | 215 | not applicable | sign-off `frozen`, `goals` (019) |
+| Frozen: ports, pins, pin order, outline, placement, clock tree, M7 and V6 | unchanged but the listed exceptions | 9 of 9 items | not applicable | sign-off `frozen` (019) |
+| Setup slack, slow / typical / fast | 0 ps | +14.8 / +151 / +219 ps, estimate | +16.2 / +151 / +218 ps | sign-off `slack` (019) |
+| Hold slack, worst of both modes | 0 ps | +5.4 ps (shift, fast), estimate | +6.5 ps | sign-off `slack` (019) |
+| Clock-pin slew, typical; added flop, slow and fast | at most 60 ps | 41.2 ps; 22.6 ps | 41.2 ps | sign-off `clocks`; ECO finish report (019) |
+| Shift-mode hold on the new scan connections | 8 ps margin | +22.1 ps | not applicable | `shift_check.tcl` (019) |
+| Static IR drop | at most 3% per rail | 2.38%, estimate | 2.38% | sign-off `ir` (019) |
+| Router markers / DRC deck / LVS | none | 0 / 0 / pass | 0 / 0 / pass | sign-off `routing`, `drc`, `lvs` (019) |
+
 
 ## Release 1.1
 
@@ -62,9 +87,9 @@ What was closed since run 012: setup at the slow corner (-11.5 to +16.2 ps) by c
 
 You need the tools installed on this machine: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform, and the `signoff` command, which is the project's sign-off tool. `rumur` (Debian package) is needed for `make model` only.
 
-The test command is `make ci`. It runs the sign-off tool's lock, design, bench, coverage and mutant checks on the RTL, the four-state reset check, the flow through global placement and scan stitching, the sign-off tool's early check of the constraints on that database, and the floorplan check. It took 876 s on a clean clone of commit fba9d02.
+The test command is `make ci`. It runs the sign-off tool's lock, design, bench, coverage and mutant checks on the RTL, its lock, design and bench checks on the patched release 1.2 sources, the four-state reset check, the flow through global placement and scan stitching, the sign-off tool's early check of the constraints on that database, and the floorplan check. It took 876 s on a clean clone of commit fba9d02.
 
-`make signoff` builds everything from the RTL to `build/flow/9_eco.gds` and the hand-off views (`make views`), runs `signoff run signoff/iommu.toml --record` (which rewrites `runs/signoff.csv`), then the timing-model check, the floorplan check, the cell check and the scan shift simulation on the final database, and fails at the end if any of them missed. From a clean checkout it takes 2.2 to 5 hours on 15 cores: 8,012 s in run 018 (clock stage 2,101 s), 9,047 s in run 017 (2,134 s) and 8,526 s in run 016 (2,487 s) on this machine, and 17,893 s on another machine of the same kind (clock stage 5,632 s). Most of the spread is in the clock stage, whose late-clock step times its candidate registers one at a time on one thread. It needs about 20 GB of memory for detailed routing.
+`make signoff` builds everything from the RTL to `build/flow/9_eco.gds` and the hand-off views (`make views`), runs `signoff run signoff/iommu.toml --record` (which rewrites `runs/signoff.csv`), then the timing-model check, the floorplan check, the cell check and the scan shift simulation on the final database. It then does the same for release 1.2 (`make eco-signoff`): the ECO to `build/eco/inv_all/10_eco.gds`, its views, its frozen table, the shift-mode check of the new scan connections, `signoff run signoff/iommu_inv_all.toml --record` and the same project checks on the ECO database. It fails at the end if any step of either release missed. From a clean checkout it takes 2.2 to 5 hours on 15 cores: 8,012 s in run 018 (clock stage 2,101 s), 9,047 s in run 017 (2,134 s) and 8,526 s in run 016 (2,487 s) on this machine, and 17,893 s on another machine of the same kind (clock stage 5,632 s). Most of the spread is in the clock stage, whose late-clock step times its candidate registers one at a time on one thread. It needs about 20 GB of memory for detailed routing.
 
 | Command | What it does |
 |---|---|
@@ -76,7 +101,9 @@ The test command is `make ci`. It runs the sign-off tool's lock, design, bench, 
 | `make bench` | the testbench runs on the RTL |
 | `make place` | synthesis and the flow through placement |
 | `make model` | the protocol models (outside CI) |
-| `make signoff` | everything to GDS, the whole sign-off run and the project's checks |
+| `make eco`, `make eco-views`, `make eco-check-model`, `make eco-scan-sim`, `make eco-image` | release 1.2: the patched sources and their synthesis, the ECO to `10_eco.gds`, its views (committed under `views/inv_all/`), the model check and the scan shift simulation on it, and its picture |
+| `make eco-function` | sign-off's lock, design and bench checks of the release 1.2 sources (part of `make ci`) |
+| `make signoff` | everything to GDS for both releases, both sign-off runs and the project's checks |
 
 `build/` holds every result and may be a link to a cache folder. Each stage reruns only when the content of its inputs changes.
 
@@ -91,5 +118,6 @@ The test command is `make ci`. It runs the sign-off tool's lock, design, bench, 
 - `flow/README.rst`: the flow stages
 - `flow/iommu_pins.txt`: the pin order of both edges, handed over with the block
 - `doc/integration.rst`: integration notes for the chip team
-- `views/`: the committed abstract LEF and Liberty models, equal to what `make views` rebuilds
+- `views/`: the committed abstract LEF and Liberty models of release 1.1, equal to what `make views` rebuilds; `views/inv_all/` holds those of release 1.2 and the checksums of its GDS, SPEF and netlist
+- `eco/inv_all/`: the release 1.2 change (RTL and testbench patches, the netlist patch, the ECO scripts and the frozen table)
 - `runs/`: the runs table (`runs/runs.csv`) and a record of each run that decided something
