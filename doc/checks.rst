@@ -223,6 +223,35 @@ Checks of the final database
 ``make signoff`` runs ``checks/check_floorplan.py``, ``checks/check_cells.py`` and the scan shift simulation on ``build/flow/9_eco.odb`` after the sign-off run, and the GDS rule of the flow runs ``checks/check_layers.py`` on the stream before it is kept. In run 012 all four passed: the floorplan check 9 of 9 (utilization 51.47% at the floorplan), the cell check 3 of 3 (61,197 standard cells, +9.3% on the plan, 5.6% SLVT), the scan shift simulation on all 16 chains of the final netlist, and no shape on M8, M9, V7 or V8 in ``9_eco.gds``. The SDC sets no limit on clock-path slew, so no slew check at every clock pin is made here; the flow checks the clock-pin slew at the typical corner after the tree and after the ECO (60 ps, 38.7 ps in run 012), and sign-off's clocks check measures it as well.
 
 
+Checks of the release 1.2 ECO
+-----------------------------
+
+The ECO of release 1.2 (invalidate all) adds these checks of its own. Each was seen to fail once on the bad input given, on the working build of run 019.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Bad input and result
+   * - ``eco/inv_all/shift_check.tcl``
+     - Shift-mode hold of every new scan connection (the SI of each added flop and each rewired SI) at least 8 ps at the fast corner, and setup met at the slow corner
+     - the margin raised to 30 ps in a copy: exit 1, "a new scan connection misses shift-mode timing (hold margin 30.0 ps)" against the 22.1 ps measured
+   * - ``make eco-scan-sim``
+     - The scan shift simulation of every chain of the ECO database, and each traced chain length equal to the chain description ``scan_chains.json``
+     - chain 6 of the description set to 695 flops: exit 1, "chains [6] differ from the description"
+   * - ``eco/inv_all/scan_chains.py``
+     - Each added scan flop is placed in the description in front of the flop that it now feeds
+     - a rewire line naming a flop on no chain: exit 1, "placed 0 of 1 added scan flops"
+   * - ``eco/inv_all/frozen.py``
+     - Every cell of the patch has a place in the ECO database before the frozen table is written
+     - ``eco_context7_mark`` left out of the list of placed cells: exit 1, "patch cells without a place: eco_context7_mark"
+   * - ``eco/inv_all/design_copy.py``
+     - Every RTL and bench file that the patched copy's ``design.json`` names exists
+     - ``iommu_walk.sv`` removed from a copy: exit 1, "rtl/iommu_walk.sv is missing"
+
+The floorplan check, the cell check and the timing-model check run on the ECO database and its views as they do on release 1.1 (``make eco-signoff``).
+
 Timing-model check
 ------------------
 

@@ -386,7 +386,7 @@ Hand-off views
 Release 1.2 views
 ~~~~~~~~~~~~~~~~~
 
-Release 1.2 (invalidate all) is the release 1.1 layout with a functional ECO, so its views are written from the ECO database ``build/eco/inv_all/10_eco`` by ``make eco-views`` to ``build/eco/inv_all/views/``, in the same form as above. The timing models, the resolved constraints, the abstract LEF and the notes are committed under ``views/inv_all/``. The GDS, the SPEF and the netlist are too large to commit, so ``views/inv_all/MANIFEST.txt`` holds their SHA-256 checksums (the GDS with the library and structure times that the writer stamps set to zero, the SPEF without its ``*DATE`` line), and sign-off's rebuilt check holds that list equal to a rebuild as well. The views of release 1.1 under ``views/`` stay as they were. The ports, the outline, the pins and the supply straps are unchanged, and so is the timing at the ports to within the model check's tolerance. One scan chain grows by one flop: chain 7 holds ``match_all`` between ``u_inval.by_page`` and its old successor, so it is 695 flip-flops long and its data comes out of ``scan_out[7]`` inverted. The chain list of release 1.2 is ``build/eco/inv_all/scan_chains.json``.
+Release 1.2 (invalidate all) is the release 1.1 layout with a functional ECO, so its views are written from the ECO database ``build/eco/inv_all/10_eco`` by ``make eco-views`` to ``build/eco/inv_all/views/``, in the same form as above. The timing models, the resolved constraints, the abstract LEF and the notes are committed under ``views/inv_all/``. The GDS, the SPEF and the netlist are too large to commit, so ``views/inv_all/MANIFEST.txt`` holds their SHA-256 checksums (the GDS with the library and structure times that the writer stamps set to zero, the SPEF without its ``*DATE`` line), and sign-off's rebuilt check holds that list equal to a rebuild as well. The views of release 1.1 under ``views/`` stay as they were. The ports, the outline, the pins and the supply straps are unchanged, and so is the timing at the ports to within the model check's tolerance. One scan chain grows by one flop: chain 6 holds ``match_all`` between ``u_inval.by_page`` and its old successor, so it is 694 flip-flops long, and its data comes out of ``scan_out[6]`` no longer inverted. The chain list of release 1.2 is ``build/eco/inv_all/scan_chains.json``.
 
 Reading the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@
 # Net names are those of build/flow/9_eco.v of release 1.1.
 
 # Added state bit, loaded like by_page and clocked from its leaf
-# It sits between by_page and its successor in scan chain 7.
+# It sits between by_page and its successor in scan chain 6.
 cell u_inval.match_all$_SDFFE_PP0P_ SDFHx1_ASAP7_75t_L CLK=clknet_leaf_388_core_clock_regs D=eco_match_all_next SE=scan_enable_0_236 SI=clear_all QN=eco_match_all_n
 cell eco_match_all_load OAI22x1_ASAP7_75t_L A1=_08321_ A2=net5120 B1=net5066 B2=eco_match_all_n Y=eco_match_all_next
 cell eco_match_all_invert INVx1_ASAP7_75t_L A=eco_match_all_n Y=eco_match_all

@@ -34,7 +34,7 @@ The requirement plans about 48,000 instances. Even at the smallest accepted coun
 
 ## Release 1.2
 
-Release 1.2 adds one command, invalidate all (`INV_CMD` bit 2, `CONFIG[20]` reads 1), and is made as a functional ECO on the routed database of release 1.1, the way a change arrives after hand-off. The release 1.1 RTL, testbench, constraints and flow stay as they are, so `make` still rebuilds the start database; the change lives in `eco/inv_all/` as an RTL patch, a testbench patch, a hand-made netlist patch (`netlist.txt`) and the ECO scripts, and `flow/README.rst` (Release 1.2 ECO) describes the steps. The patch adds one state bit (`match_all`), one or two gates after each endpoint comparison of the invalidation sequence (4 way clears, 16 context marks, 2 walk-cache blocks), five gates for the `INV_CMD` check and one for `CONFIG[20]`: 34 cells, plus 2 buffers on the new nets. No start cell moved, was removed or resized. The new flop hangs on the ungated `core_clk` leaf of `u_inval.by_page` and sits after it in scan chain 7. 219 nets were routed again with every other wire held: 115 whose pins changed, 84 held nets that crossed a new cell on M1, V1 or M2, and 20 held nets beside the one marker of the first routing round. Sign-off's configuration is `signoff/iommu_inv_all.toml`, with a frozen table and goals generated from the patch (`eco/inv_all/frozen.toml`).
+Release 1.2 adds one command, invalidate all (`INV_CMD` bit 2, `CONFIG[20]` reads 1), and is made as a functional ECO on the routed database of release 1.1, the way a change arrives after hand-off. The release 1.1 RTL, testbench, constraints and flow stay as they are, so `make` still rebuilds the start database; the change lives in `eco/inv_all/` as an RTL patch, a testbench patch, a hand-made netlist patch (`netlist.txt`) and the ECO scripts, and `flow/README.rst` (Release 1.2 ECO) describes the steps. The patch adds one state bit (`match_all`), one or two gates after each endpoint comparison of the invalidation sequence (4 way clears, 16 context marks, 2 walk-cache blocks), five gates for the `INV_CMD` check and one for `CONFIG[20]`: 34 cells, plus 2 buffers on the new nets. No start cell moved, was removed or resized. The new flop hangs on the ungated `core_clk` leaf of `u_inval.by_page` and sits after it in scan chain 6, which grows from 693 to 694 flops. 218 nets were routed again with every other wire held: 115 whose pins changed, 84 held nets that crossed a new cell on M1, V1 or M2, and 19 held nets beside the three markers of the first routing round. Sign-off's configuration is `signoff/iommu_inv_all.toml`, with a frozen table and goals generated from the patch (`eco/inv_all/frozen.toml`).
 
 The figures below are those of sign-off of `signoff/iommu_inv_all.toml` on the working build of run 019, whose ECO database the single-pass build of run 020 is to rebuild; the status line above names the run that release 1.2 is recorded from. Figures that rest on the typical-only SRAM views or on the estimated macro power are estimates, as for release 1.1.
 
