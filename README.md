@@ -87,7 +87,7 @@ What was closed since run 012: setup at the slow corner (-11.5 to +16.2 ps) by c
 
 You need the tools installed on this machine: OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the ASAP7 platform, and the `signoff` command, which is the project's sign-off tool. `rumur` (Debian package) is needed for `make model` only.
 
-The test command is `make ci`. It runs the sign-off tool's lock, design, bench, coverage and mutant checks on the RTL, its lock, design and bench checks on the patched release 1.2 sources, the four-state reset check, the flow through global placement and scan stitching, the sign-off tool's early check of the constraints on that database, and the floorplan check. It took 876 s on a clean clone of commit fba9d02.
+The test command is `make ci`. It runs the sign-off tool's lock, design, bench, coverage and mutant checks on the RTL, its lock, design and bench checks on the patched release 1.2 sources, the four-state reset check, the flow through global placement and scan stitching, the sign-off tool's early check of the constraints on that database, and the floorplan check. It took 766 s on a clean clone of commit 01cef75.
 
 `make signoff` builds everything from the RTL to `build/flow/9_eco.gds` and the hand-off views (`make views`), runs `signoff run signoff/iommu.toml --record` (which rewrites `runs/signoff.csv`), then the timing-model check, the floorplan check, the cell check and the scan shift simulation on the final database. It then does the same for release 1.2 (`make eco-signoff`): the ECO to `build/eco/inv_all/10_eco.gds`, its views, its frozen table, the shift-mode check of the new scan connections, `signoff run signoff/iommu_inv_all.toml --record` and the same project checks on the ECO database. It fails at the end if any step of either release missed. From a clean checkout it takes 2.2 to 5 hours on 15 cores: 8,012 s in run 018 (clock stage 2,101 s), 9,047 s in run 017 (2,134 s) and 8,526 s in run 016 (2,487 s) on this machine, and 17,893 s on another machine of the same kind (clock stage 5,632 s). Most of the spread is in the clock stage, whose late-clock step times its candidate registers one at a time on one thread. It needs about 20 GB of memory for detailed routing.
 
