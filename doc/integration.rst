@@ -479,6 +479,6 @@ These are the registers that the sign-off run of run 016 named in its own writte
 Rebuilding the block
 --------------------
 
-The repository builds from its own checkout and the installed tools: OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (``$FLOW_HOME``), Yosys, KLayout, Icarus Verilog, Verilator and the ``signoff`` command. ``make signoff`` builds everything from the RTL to GDS and runs sign-off. From a clean checkout it takes 2.2 to 5 hours on 15 cores (8,012 s in run 018, 9,047 s in run 017, 8,526 s in run 016, 17,893 s on another machine of the same kind, most of the spread in the clock stage's serial late-clock step), and it needs about 20 GB of memory for detailed routing.
+The repository builds from its own checkout and the installed tools: OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (``$FLOW_HOME``), Yosys, KLayout, Icarus Verilog, Verilator and the ``signoff`` command. ``make signoff`` builds everything from the RTL to GDS and runs sign-off, for release 1.1 and for the release 1.2 ECO on it. From a clean checkout it takes 2.7 to 5.5 hours on 15 cores (9,614 s in run 020 for both releases; for release 1.1 alone 8,012 s in run 018, 9,047 s in run 017, 8,526 s in run 016, 17,893 s on another machine of the same kind, most of the spread in the clock stage's serial late-clock step), and it needs about 20 GB of memory for detailed routing.
 
 The product drops M8, M9, V7 and V8 to save wafer cost, so the block and the chip route and feed power on M1 to M7 only. ``make platform`` derives this technology from the installed kit with ``flow/make_platform.py``. The script copies ``$FLOW_HOME/platforms/asap7`` to ``build/platform/asap7_m7`` and removes V7, M8, V8 and M9, together with V9 and Pad, because these two sit on M9 and would otherwise leave a cut from M7 to Pad. Every via, via rule, track, RC setting and KLayout entry that names a removed layer goes with it. The script stops if an edited file has anything but removals, so the kit's DRC deck and extraction rules are kept unchanged and apply as they are. The ``openlane`` folder is not copied.

@@ -133,3 +133,5 @@ Sign-off
 The ECO steps took 114 s to place, two routing rounds of which the second took 213 s, 33 s for each extraction and 70 s to time and write the database; the views' six mode and corner sessions took 485 s, with other runs on the machine. Run 020 gives the times of a single pass.
 
 Not done in this run: the project's own checks on the ECO database (model check, floorplan, cells, scan shift simulation) and the single pass from a clean checkout, which are run 020. DRC is judged by sign-off on 66 of the die's 330 windows, drawn by its seed, and a window holds the patch area in this run, as the M4.S.2 markers of attempt 3 showed.
+
+Run 020 rebuilt both releases in one pass of ``make signoff`` from a clean clone of commit 01cef75 and wrote the same ECO database, byte for byte, with every project check passing on it.

@@ -31,3 +31,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 017-release-1.1-single-pass,sign-off,16.2,0.0,6.5,0,0,9196,66672
 018-release-1.1,sign-off,16.2,0.0,6.5,0,0,9196,66672
 019-release-1.2-eco,eco sign-off,14.8,0.0,5.4,0,0,9202,66708
+020-release-1.2,sign-off,14.8,0.0,5.4,0,0,9202,66708

@@ -4,7 +4,7 @@ Autunite-IOMMU is the I/O address translation unit of one PCIe Gen5 x16 stack of
 
 ![Routed layout, run 016](runs/016-routed.png)
 
-**Status: release 1.1 signed off; release 1.2 (invalidate all, made as a functional ECO on release 1.1) ends `SIGNOFF PASS iommu_inv_all: 30 passed` on its working build (run 019), and its single-pass build from a clean checkout (run 020) is recorded below when it has run.** The block is routed at full size on M1 to M7 and streamed to GDS. Release 1.1 keeps the layout of release 1.0 (run 016) and replaces the timing models and constraints; one clean, single-pass `make signoff` of commit 1470536 ended `SIGNOFF PASS iommu: 30 passed` with every project check passing, and the release run on the same build ended `SIGNOFF PASS iommu: 31 passed` (run 018). The figures below are those of run 016; run 018 rebuilt the same layout, byte for byte, and its sign-off run gave the same figures. Figures that rest on the typical-only SRAM timing views (setup and hold slack) or on the estimated macro power (power, IR drop) are estimates, as the sign-off tool notes.
+**Status: signed off, release 1.2.** Release 1.2 adds invalidate all as a functional ECO on the layout of release 1.1. One clean, single-pass `make signoff` of commit 01cef75 built both releases and ended `SIGNOFF PASS iommu: 30 passed` and `SIGNOFF PASS iommu_inv_all: 30 passed`, with every project check passing on both layouts (run 020). The block is routed at full size on M1 to M7 and streamed to GDS. Release 1.1 keeps the layout of release 1.0 (run 016) and replaces the timing models and constraints; one clean, single-pass `make signoff` of commit 1470536 ended `SIGNOFF PASS iommu: 30 passed` with every project check passing, and the release run on the same build ended `SIGNOFF PASS iommu: 31 passed` (run 018). The figures in the first table below are those of release 1.1 (run 016); runs 018 and 020 rebuilt the same layout, byte for byte, and its sign-off run gave the same figures. Figures that rest on the typical-only SRAM timing views (setup and hold slack) or on the estimated macro power (power, IR drop) are estimates, as the sign-off tool notes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,11 +36,12 @@ The requirement plans about 48,000 instances. Even at the smallest accepted coun
 
 Release 1.2 adds one command, invalidate all (`INV_CMD` bit 2, `CONFIG[20]` reads 1), and is made as a functional ECO on the routed database of release 1.1, the way a change arrives after hand-off. The release 1.1 RTL, testbench, constraints and flow stay as they are, so `make` still rebuilds the start database; the change lives in `eco/inv_all/` as an RTL patch, a testbench patch, a hand-made netlist patch (`netlist.txt`) and the ECO scripts, and `flow/README.rst` (Release 1.2 ECO) describes the steps. The patch adds one state bit (`match_all`), one or two gates after each endpoint comparison of the invalidation sequence (4 way clears, 16 context marks, 2 walk-cache blocks), five gates for the `INV_CMD` check and one for `CONFIG[20]`: 34 cells, plus 2 buffers on the new nets. No start cell moved, was removed or resized. The new flop hangs on the ungated `core_clk` leaf of `u_inval.by_page` and sits after it in scan chain 6, which grows from 693 to 694 flops. 218 nets were routed again with every other wire held: 115 whose pins changed, 84 held nets that crossed a new cell on M1, V1 or M2, and 19 held nets beside the three markers of the first routing round. Sign-off's configuration is `signoff/iommu_inv_all.toml`, with a frozen table and goals generated from the patch (`eco/inv_all/frozen.toml`).
 
-The figures below are those of sign-off of `signoff/iommu_inv_all.toml` on the working build of run 019, whose ECO database the single-pass build of run 020 is to rebuild; the status line above names the run that release 1.2 is recorded from. Figures that rest on the typical-only SRAM views or on the estimated macro power are estimates, as for release 1.1.
+The figures below are those of sign-off of `signoff/iommu_inv_all.toml` on the working build of run 019. Run 020 rebuilt the same ECO database, byte for byte, from a clean checkout of commit 01cef75 in one pass of `make signoff` (9,614 s), and its two sign-off runs left `runs/signoff.csv` unchanged. Figures that rest on the typical-only SRAM views or on the estimated macro power are estimates, as for release 1.1.
 
 | Target | Limit | Release 1.2 | Release 1.1 | Source |
 |---|---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS iommu_inv_all: 30 passed` | `SIGNOFF PASS iommu: 30 passed` | `signoff run` (019; 018) |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS iommu_inv_all: 30 passed` | `SIGNOFF PASS iommu: 30 passed` | `signoff run` (019 and 020; 018 and 020) |
+| Project checks on the layout: floorplan, cells, scan shift, model check | pass | 9 of 9, 3 of 3, 16 of 16 chains, 12 of 12 (worst 3.59 ps) | the same | `make signoff` (020) |
 | Invalidate-all runs on the RTL and the ECO netlist | all pass | 12 of 12 and 24 of 24 | not applicable | sign-off `bench`, `gatesim` (019) |
 | Equivalence of the patched netlist with the resynthesized patched RTL | proved | 6 of 6 items | not applicable | sign-off `equiv` (019) |
 | Hit throughput, hit latency | 1000 per 1000 cycles, 6 cycles | 1000, 5 | 1000, 5 | sign-off `bench` (019) |
@@ -89,7 +90,7 @@ You need the tools installed on this machine: OpenROAD, OpenROAD-flow-scripts (`
 
 The test command is `make ci`. It runs the sign-off tool's lock, design, bench, coverage and mutant checks on the RTL, its lock, design and bench checks on the patched release 1.2 sources, the four-state reset check, the flow through global placement and scan stitching, the sign-off tool's early check of the constraints on that database, and the floorplan check. It took 766 s on a clean clone of commit 01cef75.
 
-`make signoff` builds everything from the RTL to `build/flow/9_eco.gds` and the hand-off views (`make views`), runs `signoff run signoff/iommu.toml --record` (which rewrites `runs/signoff.csv`), then the timing-model check, the floorplan check, the cell check and the scan shift simulation on the final database. It then does the same for release 1.2 (`make eco-signoff`): the ECO to `build/eco/inv_all/10_eco.gds`, its views, its frozen table, the shift-mode check of the new scan connections, `signoff run signoff/iommu_inv_all.toml --record` and the same project checks on the ECO database. It fails at the end if any step of either release missed. From a clean checkout it takes 2.2 to 5 hours on 15 cores: 8,012 s in run 018 (clock stage 2,101 s), 9,047 s in run 017 (2,134 s) and 8,526 s in run 016 (2,487 s) on this machine, and 17,893 s on another machine of the same kind (clock stage 5,632 s). Most of the spread is in the clock stage, whose late-clock step times its candidate registers one at a time on one thread. It needs about 20 GB of memory for detailed routing.
+`make signoff` builds everything from the RTL to `build/flow/9_eco.gds` and the hand-off views (`make views`), runs `signoff run signoff/iommu.toml --record` (which rewrites `runs/signoff.csv`), then the timing-model check, the floorplan check, the cell check and the scan shift simulation on the final database. It then does the same for release 1.2 (`make eco-signoff`): the ECO to `build/eco/inv_all/10_eco.gds`, its views, its frozen table, the shift-mode check of the new scan connections, `signoff run signoff/iommu_inv_all.toml --record` and the same project checks on the ECO database. It fails at the end if any step of either release missed. From a clean checkout it takes 2.7 to 5.5 hours on 15 cores: 9,614 s in run 020 for both releases (6,919 s of it for release 1.1, clock stage 1,621 s), and for release 1.1 alone 8,012 s in run 018 (clock stage 2,101 s), 9,047 s in run 017 (2,134 s) and 8,526 s in run 016 (2,487 s) on this machine, and 17,893 s on another machine of the same kind (clock stage 5,632 s). Most of the spread is in the clock stage, whose late-clock step times its candidate registers one at a time on one thread. It needs about 20 GB of memory for detailed routing.
 
 | Command | What it does |
 |---|---|
