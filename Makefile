@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/iommu.toml
 
-.PHONY: all ci bench xcheck signoff-function eco-function signoff-early check-placement signoff eco-signoff help
+.PHONY: all ci bench xcheck signoff-function signoff-early check-placement signoff help
 
 all: place
 
@@ -12,7 +12,6 @@ include flow/flow.mk
 -include flow/views.mk
 -include protocol/model.mk
 -include tests/scan/scan.mk
--include eco/inv_all/eco.mk
 
 help:
 	@echo "make ci          checks that run on every landing"
@@ -21,8 +20,7 @@ help:
 	@echo "make place       flow through placement"
 	@echo "make model       protocol models (rumur), outside CI"
 	@echo "make model-faults  broken variants of the protocol models, each must fail"
-	@echo "make eco         release 1.2: patch, resynthesize and run the invalidate-all ECO"
-	@echo "make signoff     every level from a clean checkout to GDS, then sign-off of both releases"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
 
 # Run the testbench
 bench:
@@ -42,21 +40,15 @@ signoff-early: $(FLOW_BUILD)/5_2_scan_chains.odb
 check-placement: $(FLOW_BUILD)/5_2_scan_chains.odb
 	$(PYTHON_EXE) checks/check_floorplan.py $(FLOW_BUILD)/5_2_scan_chains.odb
 
-# Check the release 1.2 sources: the patches apply and the patched bench passes
-eco-function: eco-source
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/inv_all-function
-
-ci: signoff-function eco-function xcheck scan_chains signoff-early check-placement
+ci: signoff-function xcheck scan_chains signoff-early check-placement
 
 # Build to GDS, then run sign-off and the project's own checks of the targets
-# that sign-off does not measure, for release 1.1 (the start database) and for
-# release 1.2 (the invalidate-all ECO on it). Every step runs, and the target
-# fails at the end if any of them missed. The GDS rules have already held the
+# that sign-off does not measure. Every step runs, and the target fails at the
+# end if any of them missed. The GDS rules have already held the
 # streams to M7 and below (checks/check_layers.py). Each sign-off run writes
 # its figures to runs/signoff.csv (--record), which is committed with the
 # run's record.
 SIGNOFF_DB := $(FLOW_BUILD)/9_eco.odb
-ECO_SIGNOFF_CONFIG := signoff/iommu_inv_all.toml
 signoff: $(FLOW_BUILD)/9_eco.gds
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -65,21 +57,6 @@ signoff: $(FLOW_BUILD)/9_eco.gds
 	$(PYTHON_EXE) checks/check_floorplan.py $(SIGNOFF_DB) || status=1; \
 	$(PYTHON_EXE) checks/check_cells.py $(SIGNOFF_DB) || status=1; \
 	$(MAKE) --no-print-directory scan-sim DB=$(SIGNOFF_DB) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check missed, see above"; fi; \
 	exit $$status
 
-# The release 1.2 half of make signoff
-eco-signoff: eco-source eco-synth
-	@status=0; \
-	$(MAKE) --no-print-directory eco || status=1; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
-	$(MAKE) --no-print-directory eco-frozen || status=1; \
-	$(MAKE) --no-print-directory $(ECO_BUILD)/shift_check.done || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --record --out build/signoff/iommu_inv_all || status=1; \
-	$(MAKE) --no-print-directory eco-check-model || status=1; \
-	$(PYTHON_EXE) checks/check_floorplan.py $(ECO_BUILD)/10_eco.odb || status=1; \
-	$(PYTHON_EXE) checks/check_cells.py $(ECO_BUILD)/10_eco.odb || status=1; \
-	$(MAKE) --no-print-directory eco-scan-sim || status=1; \
-	if [ $$status -ne 0 ]; then echo "make eco-signoff: a check missed, see above"; fi; \
-	exit $$status

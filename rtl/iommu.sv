@@ -134,6 +134,7 @@ module iommu #(
   logic [7:0]  command_endpoint;
   logic [43:0] command_page;
   logic        command_by_page;
+  logic        command_all;
   logic        mark_endpoint;
   logic        mark_region;
   logic        stale_busy;
@@ -151,6 +152,7 @@ module iommu #(
   logic [127:0] table_read_data;
   logic         invalidate_valid;
   logic         invalidate_by_page;
+  logic         invalidate_all;
   logic [7:0]   invalidate_endpoint;
   logic [43:0]  invalidate_page;
   logic         invalidate_accept;
@@ -320,6 +322,7 @@ module iommu #(
     .invalidate_endpoint    (command_endpoint),
     .invalidate_page        (command_page),
     .invalidate_by_page     (command_by_page),
+    .invalidate_all         (command_all),
     .invalidate_busy        (invalidate_busy),
     .drain_snapshot         (drain_snapshot),
     .drain_pending          (lookup_drain_pending),
@@ -514,6 +517,7 @@ module iommu #(
     .fill_word           (fill_word),
     .fill_grant          (fill_grant),
     .invalidate_endpoint (command_endpoint),
+    .invalidate_all      (command_all),
     .mark_endpoint       (mark_endpoint),
     .mark_region         (mark_region),
     .stale_busy          (stale_busy),
@@ -586,6 +590,7 @@ module iommu #(
     .ready                  (ready),
     .invalidate_valid       (invalidate_valid),
     .invalidate_by_page     (invalidate_by_page),
+    .invalidate_all         (invalidate_all),
     .invalidate_endpoint    (invalidate_endpoint),
     .invalidate_page        (invalidate_page),
     .invalidate_accept      (invalidate_accept),
@@ -601,6 +606,7 @@ module iommu #(
     .endpoint               (command_endpoint),
     .page                   (command_page),
     .by_page                (command_by_page),
+    .match_all              (command_all),
     .mark_endpoint          (mark_endpoint),
     .mark_region            (mark_region),
     .stale_busy             (stale_busy),
@@ -634,6 +640,7 @@ module iommu #(
     .done_status      (done_status),
     .block_valid      (block_valid),
     .block_endpoint   (block_endpoint),
+    .block_all        (command_all),
     .clear_valid      (clear_valid),
     .clear_all        (clear_all),
     .clear_set        (clear_set),
@@ -696,6 +703,7 @@ module iommu #(
     .table_read_data        (table_read_data),
     .invalidate_valid       (invalidate_valid),
     .invalidate_by_page     (invalidate_by_page),
+    .invalidate_all         (invalidate_all),
     .invalidate_endpoint    (invalidate_endpoint),
     .invalidate_page        (invalidate_page),
     .invalidate_accept      (invalidate_accept),

@@ -42,6 +42,7 @@ module iommu_cfg (
   // Invalidation commands
   output logic         invalidate_valid,
   output logic         invalidate_by_page,
+  output logic         invalidate_all,
   output logic [7:0]   invalidate_endpoint,
   output logic [43:0]  invalidate_page,
   input  logic         invalidate_accept,
@@ -55,6 +56,9 @@ module iommu_cfg (
   logic        request_write;
   logic [3:0]  request_index;
   logic [31:0] request_data;
+
+  // INV_CMD bit 2 of the held command word, read at the command's accept
+  assign invalidate_all = request_data[2];
   logic [3:0]  request_strobe;
   logic        acknowledge_toggle;
   logic [31:0] response_data;

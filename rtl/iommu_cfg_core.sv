@@ -287,7 +287,13 @@ module iommu_cfg_core (
       one_command_at_a_time : assert (!(table_valid && invalidate_valid));
     end
     if (write_accept && request_index == INDEX_INVALIDATE_COMMAND) begin
-      invalidate_command_checked : assert (request_strobe == 4'hf && (request_data == 32'd1 || request_data == 32'd2));
+      invalidate_command_checked : assert (request_strobe == 4'hf && (request_data == 32'd1 || request_data == 32'd2 || request_data == 32'd4));
+    end
+    // The invalidation control reads INV_CMD bit 2 from the held request
+    // word when it accepts the command, so it must accept it in the cycle
+    // after the command starts (release 1.2).
+    if (reset_n && invalidate_valid) begin
+      invalidate_accepted_at_once : assert (invalidate_accept);
     end
     if (write_accept && request_index == INDEX_TABLE_COMMAND) begin
       table_command_checked : assert (request_strobe == 4'hf);

@@ -97,12 +97,13 @@ module iommu_cfg_port (
   assign select_core = access_address[13:4] == 10'h004 && access_index <= 4'd11 && access_index != 4'd2 && access_index != 4'd3;
 
   // Refuse commands that need all strobes, and INV_CMD without exactly one valid bit
+  // (bit 2, invalidate all, added in release 1.2)
   always_comb begin
     command_refused = 1'b0;
     if (access_write && (access_index == INDEX_TABLE_COMMAND || access_index == INDEX_INVALIDATE_COMMAND) && write_strobe != 4'hf) begin
       command_refused = 1'b1;
     end
-    if (access_write && access_index == INDEX_INVALIDATE_COMMAND && write_data != 32'd1 && write_data != 32'd2) begin
+    if (access_write && access_index == INDEX_INVALIDATE_COMMAND && write_data != 32'd1 && write_data != 32'd2 && write_data != 32'd4) begin
       command_refused = 1'b1;
     end
   end
@@ -114,7 +115,8 @@ module iommu_cfg_port (
       local_read_data = 32'h494f_4d55;
     end
     if (select_config) begin
-      local_read_data = {12'd0, 4'd8, 1'b0, 7'd64, 2'd0, config_miss_contexts};
+      // CONFIG[20]: invalidate all is implemented (release 1.2)
+      local_read_data = {11'd0, 1'b1, 4'd8, 1'b0, 7'd64, 2'd0, config_miss_contexts};
     end
     if (select_core_reset) begin
       local_read_data = {31'd0, !core_reset_n};

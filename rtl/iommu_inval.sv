@@ -14,6 +14,7 @@ module iommu_inval (
   // commands
   input  logic        invalidate_valid,
   input  logic        invalidate_by_page,
+  input  logic        invalidate_all,
   input  logic [7:0]  invalidate_endpoint,
   input  logic [43:0] invalidate_page,
   output logic        invalidate_accept,
@@ -33,6 +34,7 @@ module iommu_inval (
   output logic [7:0]  endpoint,
   output logic [43:0] page,
   output logic        by_page,
+  output logic        match_all,
 
   // context marking
   output logic        mark_endpoint,
@@ -95,16 +97,24 @@ module iommu_inval (
 
   always_ff @(posedge clk) begin
     if (state == IDLE && descriptor_write_grant) begin
-      endpoint <= descriptor_endpoint;
-      page     <= invalidate_page;
-      by_page  <= 1'b0;
+      endpoint  <= descriptor_endpoint;
+      page      <= invalidate_page;
+      by_page   <= 1'b0;
+      match_all <= 1'b0;
     end
     else if (invalidate_accept) begin
-      endpoint <= invalidate_endpoint;
-      page     <= invalidate_page;
-      by_page  <= invalidate_by_page;
+      endpoint  <= invalidate_endpoint;
+      page      <= invalidate_page;
+      by_page   <= invalidate_by_page;
+      match_all <= invalidate_all;
     end
   end
+
+  // Invalidate all (INV_CMD bit 2, release 1.2) runs the sequence of an
+  // invalidation by endpoint with match_all set: every endpoint comparison
+  // of the context marks, the sweep's way clears and the walk-cache blocks
+  // then matches. invalidate_all is bit 2 of the command word that the port
+  // holds until the acknowledge, which comes in the accept cycle.
 
   // sequence the invalidation
   assign last_step = by_page | (step_count == 8'd255);

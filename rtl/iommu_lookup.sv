@@ -43,6 +43,7 @@ module iommu_lookup #(
   input  logic [7:0]               invalidate_endpoint,
   input  logic [43:0]              invalidate_page,
   input  logic                     invalidate_by_page,
+  input  logic                     invalidate_all,
   input  logic                     invalidate_busy,
   input  logic                     drain_snapshot,
   output logic                     drain_pending,
@@ -352,7 +353,7 @@ module iommu_lookup #(
   for (genvar way = 0; way < 4; way++) begin : g_way
     assign way_page_equal[way]       = way_read_data[way][43:8] == p1_addr[55:20];
     assign way_endpoint_equal[way]   = way_read_data[way][7:0] == lookup_endpoint;
-    assign way_invalidate_equal[way] = way_read_data[way][7:0] == invalidate_endpoint;
+    assign way_invalidate_equal[way] = (way_read_data[way][7:0] == invalidate_endpoint) | invalidate_all;
   end
 
   assign set_index = p1_set;

@@ -55,6 +55,7 @@ module iommu_miss #(
 
   // invalidation
   input  logic [7:0]                     invalidate_endpoint,
+  input  logic                           invalidate_all,
   input  logic                           mark_endpoint,
   input  logic                           mark_region,
   output logic                           stale_busy,
@@ -115,7 +116,7 @@ module iommu_miss #(
     assign answered = result_valid & (result_context == 5'(context_number));
     assign finished = done_valid & (done_context == 5'(context_number));
     assign filled   = fill_grant & staged_select[context_number];
-    assign marked   = (state != FREE) & (endpoint == invalidate_endpoint) & (mark_endpoint | (mark_region & page_match));
+    assign marked   = (state != FREE) & ((endpoint == invalidate_endpoint) | invalidate_all) & (mark_endpoint | (mark_region & page_match));
 
     // A request in P1 that follows the request in P2 merges into its
     // context even when P2 releases that context in the same cycle. The

@@ -29,6 +29,7 @@ module iommu_walk #(
   // invalidation
   input  logic                           block_valid,
   input  logic [7:0]                     block_endpoint,
+  input  logic                           block_all,
   input  logic                           clear_valid,
   input  logic                           clear_all,
   input  logic [6:0]                     clear_set,
@@ -215,7 +216,7 @@ module iommu_walk #(
   logic access_blocked;
   logic cache_read;
 
-  assign access_blocked = block_valid && (block_endpoint == access_endpoint);
+  assign access_blocked = block_valid && ((block_endpoint == access_endpoint) || block_all);
   assign cache_read     = access_valid && (access_is_fill || ((access_level != 3'd0) && !access_blocked));
 
   always_ff @(posedge clk) begin
@@ -275,7 +276,7 @@ module iommu_walk #(
   logic update_blocked;
   logic fill_write;
 
-  assign update_blocked = block_valid && (block_endpoint == update_endpoint);
+  assign update_blocked = block_valid && ((block_endpoint == update_endpoint) || block_all);
   assign fill_write     = update_valid && update_is_fill && update_fits && !update_blocked;
 
   logic        cache_hit;

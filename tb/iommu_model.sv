@@ -62,6 +62,7 @@ package iommu_model;
 
   typedef struct {
     bit          by_page;
+    bit          every_endpoint;
     logic [7:0]  endpoint;
     logic [43:0] page;
     int          memory_version;
@@ -480,10 +481,24 @@ package iommu_model;
                                                input int version, input int descriptor_index);
     invalidation_t invalidation;
     invalidation.by_page          = by_page;
+    invalidation.every_endpoint   = 0;
     invalidation.endpoint         = endpoint[7:0];
     invalidation.page             = page;
     invalidation.memory_version   = version;
     invalidation.descriptor_index = descriptor_index;
+    invalidation.registered_edge  = edge_now;
+    invalidations_open.push_back(invalidation);
+  endfunction
+
+  // Register an invalidation of every endpoint at its B response
+  function automatic void invalidation_all_started(input int version);
+    invalidation_t invalidation;
+    invalidation.by_page          = 0;
+    invalidation.every_endpoint   = 1;
+    invalidation.endpoint         = '0;
+    invalidation.page             = '0;
+    invalidation.memory_version   = version;
+    invalidation.descriptor_index = -1;
     invalidation.registered_edge  = edge_now;
     invalidations_open.push_back(invalidation);
   endfunction
@@ -497,7 +512,11 @@ package iommu_model;
         kept.push_back(invalidations_open[position]);
         continue;
       end
-      if (invalidations_open[position].by_page) begin
+      if (invalidations_open[position].every_endpoint) begin
+        if (memory_floor_global < invalidations_open[position].memory_version)
+          memory_floor_global = invalidations_open[position].memory_version;
+      end
+      else if (invalidations_open[position].by_page) begin
         key = {12'h0, invalidations_open[position].endpoint, invalidations_open[position].page};
         if (!memory_floor_page.exists(key) || memory_floor_page[key] < invalidations_open[position].memory_version)
           memory_floor_page[key] = invalidations_open[position].memory_version;

@@ -97,6 +97,10 @@ module iommu_tb_memory (
     return total;
   endfunction
 
+  function automatic int reads_of_block(input longint unsigned block);
+    return block_reads.exists(block) ? block_reads[block] : 0;
+  endfunction
+
   function automatic int ids_seen();
     int total = 0;
     for (int index = 0; index < 32; index++)
