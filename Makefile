@@ -56,6 +56,8 @@ signoff: $(FLOW_BUILD)/9_eco.gds
 	$(MAKE) --no-print-directory check-model || status=1; \
 	$(PYTHON_EXE) checks/check_floorplan.py $(SIGNOFF_DB) || status=1; \
 	$(PYTHON_EXE) checks/check_cells.py $(SIGNOFF_DB) || status=1; \
+	$(PYTHON_EXE) checks/check_spares.py $(SIGNOFF_DB) --list $(FLOW_BUILD)/spares.txt \
+	  --firm $(FLOW_BUILD)/spares_firm.txt || status=1; \
 	$(MAKE) --no-print-directory scan-sim DB=$(SIGNOFF_DB) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check missed, see above"; fi; \
 	exit $$status

@@ -15,6 +15,8 @@ except ImportError:
     print("check_cells: running under openroad -python", flush=True)
     os.execvp("openroad", ["openroad", "-python", "-no_init", "-exit", __file__, *sys.argv[1:]])
 
+from check_spares import read_spares
+
 ROOT = Path(__file__).resolve().parent.parent
 
 SIZE_MARGIN = 10.0
@@ -104,22 +106,37 @@ def is_repeater(inst):
 
 
 # Size
-def check_size(report, cells, planned):
-    placed = [inst for inst in cells if inst.isPlaced()]
+def check_size(report, cells, planned, spares):
+    working = [inst for inst in cells if inst.getName() not in spares]
+    placed = [inst for inst in working if inst.isPlaced()]
     limit = planned * (1 + SIZE_MARGIN / 100)
     excess = 100.0 * (len(placed) - planned) / planned
     faults = []
     if len(placed) > limit:
         faults.append(f"{len(placed)} placed standard cells, over {limit:.0f} ({SIZE_MARGIN:.0f}% above {planned})")
-    unplaced = [printable(inst) for inst in cells if not inst.isPlaced()]
+    unplaced = [printable(inst) for inst in working if not inst.isPlaced()]
     if unplaced:
         faults.append(f"{len(unplaced)} standard cells are not placed, such as {', '.join(unplaced[:3])}")
+
+    # Hold the spares to their list
+    found = {inst.getName(): inst for inst in cells if inst.getName() in spares}
+    missing = [name for name in spares if name not in found]
+    if missing:
+        faults.append(f"{len(missing)} listed spares are not in the database, such as {', '.join(missing[:3])}")
+    loose = [name for name, inst in found.items() if not inst.isPlaced()]
+    if loose:
+        faults.append(f"{len(loose)} spares are not placed, such as {', '.join(loose[:3])}")
+    extra = [printable(inst) for inst in working if inst.getName().startswith("spare_")]
+    if extra:
+        faults.append(f"{len(extra)} cells named spare_* are not in the spare list, such as {', '.join(extra[:3])}")
+    spare_count = len(found) - len(loose)
     report.result("size", faults,
-                  f"{len(placed)} placed standard cells against {planned} planned ({excess:+.1f}%, limit +{SIZE_MARGIN:.0f}%)")
+                  f"{len(placed)} placed standard cells against {planned} planned ({excess:+.1f}%, limit +{SIZE_MARGIN:.0f}%),"
+                  f" {spare_count} placed spares of {len(spares)} listed, {len(placed) + spare_count} in all")
 
 
 # Threshold voltage
-def check_flavours(report, cells):
+def check_flavours(report, cells, spares):
     counts = Counter(flavour(inst.getMaster()) for inst in cells)
     total = len(cells)
     if total == 0:
@@ -131,7 +148,12 @@ def check_flavours(report, cells):
         faults.append(f"SLVT share {shares['SLVT']:.1f}% is over {SLVT_LIMIT:.0f}%")
     summary = ", ".join(f"{name} {counts[name]} ({share:.1f}%)" for name, share in shares.items()
                         if counts[name] or name != "other")
-    report.result("threshold voltage", faults, f"{summary} of {total}, SLVT limit {SLVT_LIMIT:.0f}%")
+    working = [inst for inst in cells if inst.getName() not in spares]
+    slvt = sum(1 for inst in working if flavour(inst.getMaster()) == "SLVT")
+    share = 100.0 * slvt / len(working) if working else 0.0
+    report.result("threshold voltage", faults,
+                  f"{summary} of {total} with the spares, SLVT {share:.1f}% of {len(working)} without them,"
+                  f" SLVT limit {SLVT_LIMIT:.0f}%")
 
 
 # Scan flops
@@ -159,8 +181,11 @@ def chained_flops(block):
     return len(starts), reached
 
 
-def check_scan(report, block, cells):
+def check_scan(report, block, cells, spares):
     storage = [inst for inst in cells if is_storage(inst.getMaster())]
+    skipped = sum(1 for inst in storage if inst.getName() in spares)
+    print(f"check_cells: {skipped} listed spare flops skipped")
+    storage = [inst for inst in storage if inst.getName() not in spares]
     scan = [inst for inst in storage if is_scan_flop(inst.getMaster())]
     plain = [inst for inst in storage if not is_scan_flop(inst.getMaster())]
     ports, reached = chained_flops(block)
@@ -178,7 +203,7 @@ def check_scan(report, block, cells):
         faults.extend(f"on no chain: {name}" for name in outside)
     report.result("scan flops", faults,
                   f"{len(storage)} flip-flops and latches, {len(scan)} scan flops, "
-                  f"{len(reached)} on chains from {ports} scan_in ports")
+                  f"{len(reached)} on chains from {ports} scan_in ports, {skipped} spare flops skipped")
 
 
 def main():
@@ -186,16 +211,19 @@ def main():
     parser.add_argument("database", help="placed OpenROAD database")
     parser.add_argument("--spec", default=ROOT / "doc/specification.rst",
                         help="specification that gives the planned size")
+    parser.add_argument("--spares", help="spare list (default: spares.txt beside the database)")
     arguments = parser.parse_args()
+    spare_list = arguments.spares or Path(arguments.database).parent / "spares.txt"
 
     report = Report()
     try:
         planned = planned_size(arguments.spec)
+        spares = read_spares(spare_list, tool="check_cells")
         block = load(arguments.database)
         cells = standard_cells(block)
-        check_size(report, cells, planned)
-        check_flavours(report, cells)
-        check_scan(report, block, cells)
+        check_size(report, cells, planned, spares)
+        check_flavours(report, cells, spares)
+        check_scan(report, block, cells, spares)
     except Exception as error:
         print(f"check_cells: cannot run: {error}")
         report.failed += 1

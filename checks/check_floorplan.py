@@ -15,6 +15,8 @@ except ImportError:
     print("check_floorplan: running under openroad -python", flush=True)
     os.execvp("openroad", ["openroad", "-python", "-no_init", "-exit", __file__, *sys.argv[1:]])
 
+from check_spares import read_spares
+
 ROOT = Path(__file__).resolve().parent.parent
 
 UTILIZATION = 52.0
@@ -456,7 +458,7 @@ def clock_sources(net, cache, trail=()):
     return ports
 
 
-def check_chains(report, block, before_scan):
+def check_chains(report, block, before_scan, spare_list):
     flops = [inst for inst in block.getInsts() if is_scan_flop(inst.getMaster())]
     starts = [block.findBTerm(f"scan_in[{index}]") for index in range(CHAIN_COUNT)]
     stitched = any(start is not None and scan_sinks(start.getNet()) for start in starts)
@@ -464,6 +466,12 @@ def check_chains(report, block, before_scan):
         faults = [] if before_scan else ["no scan_in port reaches a scan flop: give the database after chain stitching"]
         report.result("scan chains", faults, f"{len(flops)} scan flops, chains not stitched, so not checked")
         return
+
+    # Spares are created with the chains, so their list is read only now
+    spares = read_spares(spare_list, tool="check_floorplan")
+    skipped = sum(1 for inst in flops if inst.getName() in spares)
+    flops = [inst for inst in flops if inst.getName() not in spares]
+    print(f"check_floorplan: {skipped} listed spare flops skipped")
     faults = []
     domains = {}
     cache = {}
@@ -513,7 +521,8 @@ def check_chains(report, block, before_scan):
     if unchained:
         faults.append(f"{len(unchained)} scan flops are on no chain, such as {unchained[:3]}")
     report.result("scan chains", faults,
-                  f"{CHAIN_COUNT} chains expected, {len(flops)} scan flops; chain:clock:length {' '.join(lengths)}")
+                  f"{CHAIN_COUNT} chains expected, {len(flops)} scan flops and {skipped} spare flops skipped;"
+                  f" chain:clock:length {' '.join(lengths)}")
 
 
 def default_pin_file():
@@ -537,7 +546,9 @@ def main():
     parser.add_argument("--pins", default=None, help="pin order file")
     parser.add_argument("--settings", nargs="+", default=None, help="flow settings files")
     parser.add_argument("--before-scan", action="store_true", help="accept a database without scan flops")
+    parser.add_argument("--spares", help="spare list (default: spares.txt beside the placed database)")
     arguments = parser.parse_args()
+    spare_list = arguments.spares or Path(arguments.placed).parent / "spares.txt"
 
     report = Report()
     try:
@@ -554,7 +565,7 @@ def main():
         print(f"check_floorplan: reading settings {' '.join(str(path) for path in settings)}")
         check_routing_layers(report, placed, settings)
         check_straps(report, placed)
-        check_chains(report, placed, arguments.before_scan)
+        check_chains(report, placed, arguments.before_scan, spare_list)
     except Exception as error:
         print(f"check_floorplan: cannot run: {error}")
         report.failed += 1

@@ -33,6 +33,9 @@ Run it from the project's root after ``make place``:
    * - ``--before-scan``
      - off
      - Accept a database whose chains are not stitched yet.
+   * - ``--spares``
+     - ``spares.txt`` in the folder of the placed database
+     - The spare list, read once the chains are stitched.
 
 The script prints one line for each test with ``ok`` or ``FAIL``, the figures it measured and every fault it found, and ends with ``N passed, N failed``. It exits with 1 if any test fails, and also if it cannot run, for example when a database or the pin file is missing or a line of the pin file cannot be read.
 
@@ -61,9 +64,11 @@ Tests
    * - strap shares
      - Power straps take at most 20% of the M6 tracks and 35% of the M7 tracks in the core.
    * - scan chains
-     - ``scan_in[i]`` reaches ``scan_out[i]`` through one chain of scan flip-flops for each of the 16 values of i, and ``scan_out[i]`` has a net of its own. Every scan flip-flop is on a chain, and no chain mixes flip-flops of ``core_clk`` and ``cfg_clk``.
+     - ``scan_in[i]`` reaches ``scan_out[i]`` through one chain of scan flip-flops for each of the 16 values of i, and ``scan_out[i]`` has a net of its own. Every scan flip-flop is on a chain and is clocked from one clock port, and no chain mixes flip-flops of ``core_clk`` and ``cfg_clk``. The spare flip-flops named in the spare list are left out of the test and counted on a line of their own. Any other flip-flop fails it, a spare that is missing from the list included.
 
 A track counts as taken when a minimum-width wire on it would come closer to a strap than the spacing that the technology file gives for the strap's width (72 nm on M6 and M7). Only straps that run in the preferred direction of their layer are counted.
+
+The spares are created together with the chains, so the spare list is read only when the chains are stitched. A missing or unreadable list then stops the script. The other tests do not judge a cell by its master or role, and they treat spares like any other cell.
 
 The chain walk passes through buffers and inverters, so hold buffers and the output buffers of the chains do not break it. The clock domain of a flip-flop is the clock port that its clock pin reaches back through the clock tree, the clock gates (CLK to GCLK) and the clock multiplexer. ``scan_clk`` is left out, because it reaches both domains.
 
@@ -108,8 +113,11 @@ Each test was seen to fail once. The bad inputs were copies of a small placed da
    * - scan chains
      - A floorplan database without scan flip-flops, without ``--before-scan``
      - no scan_in port reaches a scan flop
+   * - scan chains
+     - An SDFHx1 outside the spare list added to the spare database of the spare check (below), with every input on a TIELOx1 of its own
+     - ``tied_flop is clocked by no clock port`` and ``1 scan flops are on no chain``, with ``4 listed spare flops skipped``
 
-A missing database also failed the run, with the message that it cannot run. The macro row case failed the keep-out test as well, because the moved macros landed on placed cells.
+A missing database also failed the run, with the message that it cannot run, and so did a stitched database without a spare list beside it (``cannot run: no spare list at ...``). The macro row case failed the keep-out test as well, because the moved macros landed on placed cells.
 
 Scan shift and cell targets
 ---------------------------
@@ -161,7 +169,7 @@ Note that the shift time is set by the 694-flop chains, because ``cfg_clk`` hold
 Cell check
 ~~~~~~~~~~
 
-``checks/check_cells.py`` reads the database, under ``openroad -python`` when the Python in use has no ``odb`` module. It takes the planned size from the Size section of the Autunite-IOMMU specification, as the last figure given there as "about N instances". Standard cells are counted without macros, taps, fillers and decaps (the WELLTAP, SPACER and ENDCAP classes).
+``checks/check_cells.py`` reads the database, under ``openroad -python`` when the Python in use has no ``odb`` module. It takes the planned size from the Size section of the Autunite-IOMMU specification, as the last figure given there as "about N instances". Standard cells are counted without macros, taps, fillers and decaps (the WELLTAP, SPACER and ENDCAP classes). The spares are told apart by the spare list, which is ``spares.txt`` in the database's folder unless you give another with ``--spares``. A missing or unreadable list stops the check, so the spares are never counted as zero by mistake.
 
 .. list-table::
    :header-rows: 1
@@ -169,11 +177,11 @@ Cell check
    * - Test
      - Rule
    * - size
-     - The placed standard cells exceed the planned size by at most 10% (63,800 for 58,000). A standard cell that is not placed fails the test as well.
+     - The placed standard cells without the spares exceed the planned size by at most 10% (63,800 for 58,000). A standard cell that is not placed fails the test as well. Every listed spare is placed, and no cell named ``spare_*`` is missing from the list. The result line gives the working cells, the spares and their sum.
    * - threshold voltage
-     - Cells whose master ends in ``_SL`` are at most 25% of the standard cells. The LVT and RVT shares are printed for information.
+     - Cells whose master ends in ``_SL`` are at most 25% of the standard cells, spares included. The SLVT share without the spares and the LVT and RVT shares are printed for information.
    * - scan flops
-     - Every flip-flop and latch is a scan flip-flop (it has SI and SE), and every scan flip-flop is reached from a ``scan_in`` port through SI pins and buffers. The specification names no flip-flop that may stay out of the chains.
+     - Every flip-flop and latch is a scan flip-flop (it has SI and SE), and every scan flip-flop is reached from a ``scan_in`` port through SI pins and buffers. The spare flip-flops named in the list are skipped and counted. Every other flip-flop must be on a chain.
 
 The script prints one line for each test with ``ok`` or ``FAIL`` and ends with ``N passed, N failed``. It exits with 1 if a test fails or if it cannot run, for example without a database or without a planned size.
 
@@ -214,43 +222,113 @@ Each check was seen to fail once on a copy of the placed database that was edite
    * - check-cells scan flops
      - A DFFHQNx1 added, and the SI of a flip-flop near the end of chain 12 disconnected
      - One flip-flop without scan, and 3 scan flops on no chain
+   * - check-cells scan flops
+     - An SDFHx1 outside the spare list and the chains added to the spare database of the spare check
+     - ``1 scan flops are on no chain from a scan_in port`` (``extra_flop``), with ``4 spare flops skipped``
+   * - check-cells size
+     - ``spare_g001_xor2`` removed from the same database
+     - ``1 listed spares are not in the database``
+   * - check-cells size
+     - ``spare_g004_inv0`` added outside the list
+     - ``1 cells named spare_* are not in the spare list``
 
-A missing database failed both scripts, and a specification without a planned size failed the cell check.
+A missing database failed both scripts, and a specification without a planned size failed the cell check. So did a database without a spare list in its folder (``cannot run: no spare list at ...``). On the unedited spare database the cell check counted 61,952 working cells and 76 spares (62,028 in all), 10.0% SLVT with and without the spares, and skipped 4 spare flip-flops.
 
-Checks of the final database
-----------------------------
+Spare cell check
+----------------
 
-``make signoff`` runs ``checks/check_floorplan.py``, ``checks/check_cells.py`` and the scan shift simulation on ``build/flow/9_eco.odb`` after the sign-off run, and the GDS rule of the flow runs ``checks/check_layers.py`` on the stream before it is kept. In run 012 all four passed: the floorplan check 9 of 9 (utilization 51.47% at the floorplan), the cell check 3 of 3 (61,197 standard cells, +9.3% on the plan, 5.6% SLVT), the scan shift simulation on all 16 chains of the final netlist, and no shape on M8, M9, V7 or V8 in ``9_eco.gds``. The SDC sets no limit on clock-path slew, so no slew check at every clock pin is made here; the flow checks the clock-pin slew at the typical corner after the tree and after the ECO (60 ps, 38.7 ps in run 012), and sign-off's clocks check measures it as well.
+The block carries groups of spare cells in its base layers, so that a later fix can be made in the metal layers alone. Each group holds 15 LVT logic cells and 4 TIELOx1 tie cells. Every input of a logic cell is tied low by a tie cell of its own group, and every output is left open. The scan stage creates the groups after it stitches the chains and writes their list, ``spares.txt``, to the build folder. Detailed placement sets every spare FIRM right after legalization and writes ``spares_firm.txt``, which is the reference place of each spare for every later stage.
 
+``checks/check_spares.py`` holds a flow database to these lists. The flow runs it after every stage from the scan stage on, and ``make signoff`` runs it on the final database. You can run it yourself from the project's root:
 
-Checks of the release 1.2 ECO
------------------------------
+.. code-block:: sh
 
-The ECO of release 1.2 (invalidate all) adds these checks of its own. Each was seen to fail once on the bad input given, on the working build of run 019.
+   checks/check_spares.py build/flow/5_place.odb --list build/flow/spares.txt --firm build/flow/spares_firm.txt
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - What it holds
-     - Bad input and result
-   * - ``eco/inv_all/shift_check.tcl``
-     - Shift-mode hold of every new scan connection (the SI of each added flop and each rewired SI) at least 8 ps at the fast corner, and setup met at the slow corner
-     - the margin raised to 30 ps in a copy: exit 1, "a new scan connection misses shift-mode timing (hold margin 30.0 ps)" against the 22.1 ps measured
-   * - ``make eco-scan-sim``
-     - The scan shift simulation of every chain of the ECO database, and each traced chain length equal to the chain description ``scan_chains.json``
-     - chain 6 of the description set to 695 flops: exit 1, "chains [6] differ from the description"
-   * - ``eco/inv_all/scan_chains.py``
-     - Each added scan flop is placed in the description in front of the flop that it now feeds
-     - a rewire line naming a flop on no chain: exit 1, "placed 0 of 1 added scan flops"
-   * - ``eco/inv_all/frozen.py``
-     - Every cell of the patch has a place in the ECO database before the frozen table is written
-     - ``eco_context7_mark`` left out of the list of placed cells: exit 1, "patch cells without a place: eco_context7_mark"
-   * - ``eco/inv_all/design_copy.py``
-     - Every RTL and bench file that the patched copy's ``design.json`` names exists
-     - ``iommu_walk.sv`` removed from a copy: exit 1, "rtl/iommu_walk.sv is missing"
+   * - Option
+     - Use
+   * - database
+     - Any flow database from the scan stage on.
+   * - ``--list``
+     - The list written when the spares were created, one ``instance master group x_um y_um`` line for each spare. Lines that start with ``#`` are comments.
+   * - ``--firm``
+     - The list written after legalization, with the orientation as a sixth field. Give it for every database from detailed placement on.
 
-The floorplan check, the cell check and the timing-model check run on the ECO database and its views as they do on release 1.1 (``make eco-signoff``).
+Each spare is named ``spare_gNNN_role``, where NNN is the group number, and the tie nets of a group are ``spare_gNNN_low0`` to ``spare_gNNN_low3``. The roles of a group and their LVT masters are those of the Spare cells section of the Autunite-IOMMU specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Rule
+   * - listed cells
+     - Every listed spare is in the database with the listed master, and that master is the one of its role.
+   * - unlisted cells
+     - No other instance is named ``spare_*``.
+   * - groups
+     - Every group of the list has all 19 roles.
+   * - tie nets
+     - Every signal input of a logic spare, the flop's CLK, D, SI and SE and the clock gate's CLK, ENA and SE included, is on a ``spare_gNNN_lowN`` net of its own group. That net is driven by the group's tie cell alone and has no port and no load outside the group. A tie cell drives at most 12 inputs.
+   * - outputs
+     - Every output of a logic spare has no net, or a net with no other pin and no port.
+   * - scan chains
+     - The SI of each spare flop is on a tie net, and the SI of no working flop is on a spare net.
+   * - clock nets
+     - No spare net is a clock net, and none carries a clock tree cell (named ``clkbuf_``, ``clkload`` or ``clock_late``, or driving a clock net).
+   * - supplies
+     - Every supply pin of a spare is on VDD or VSS.
+   * - dont_touch
+     - Every spare except the flop is dont_touch, and the flop is not. A dont_touch flop stops the clock tree builder (ODB-0370), so the flop is left free.
+   * - placement
+     - Every spare is placed. The number of spares away from their place at creation is printed for information, because legalization moves them.
+   * - firm places
+     - With ``--firm`` only. The two lists name the same spares with the same masters and groups, and every spare is FIRM at exactly its listed corner and orientation. The corner is compared in database units.
+
+The script prints a line for each test with ``ok`` or ``FAIL`` and every fault it found, then the number of groups, cells, tie cells and moved spares, and ends with ``check_spares: N passed, N failed``. It exits with 1 if a test fails. It also exits with 1 when it cannot run, for example when the database or a list is missing, a list holds no spare, or a line of a list cannot be read (a wrong field count, a name that is not a spare's, or a group that does not match the name).
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+The tests were seen to fail on copies of the routed release 1.1 database with four spare groups added by an odb script, each copy edited in one respect. The unedited copy passed all 11 tests (4 groups, 76 cells, 16 ties, 152 inputs, at most 10 loads a tie, 0 moved), and it still passed after ``repair_tie_fanout`` had run on it, because the spare tie cells are dont_touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Reported
+   * - ``spare_g001_nand2`` moved one site (0.054 um) east
+     - firm places: ``spare_g001_nand2 is at 60.480 30.240 R0, listed at 60.426 30.240 R0``
+   * - Input C of ``spare_g002_and4`` moved to a working net
+     - tie nets: ``spare_g002_and4/C is on _00113_, driven by ... /QN, not by a tie of group 002``. Scan chains failed as well, because that net also feeds the SI of a working flop.
+   * - Output Y of ``spare_g003_or2`` connected to the input of a working inverter
+     - outputs: ``spare_g003_or2/Y drives eco_or2_out to _52005_/A``
+   * - ``spare_g003_buf`` left out of the firm list
+     - firm places: ``spare_g003_buf is in the list only``
+   * - ``spare_g001_xor2`` removed
+     - listed cells: ``spare_g001_xor2 is listed but not in the database``
+   * - ``spare_g004_inv0`` added outside the list
+     - unlisted cells: ``spare_g004_inv0 is not in the list``
+   * - dont_touch taken off ``spare_g000_aoi22``
+     - dont_touch: ``spare_g000_aoi22 is not dont_touch``
+   * - The spares of the scan stage on the release 1.1 placement, set dont_touch before ``global_connect``, which skips dont_touch cells (ODB-0383)
+     - supplies: ``192 of 3648 supply pins on VDD or VSS``, only the flops connected
+   * - A list that is missing, holds only comments, has a line of four fields, or gives group 002 for ``spare_g001_oa21``
+     - ``cannot run`` with ``no spare list at``, ``lists no spare``, ``expected 5 fields`` and ``group '002' does not match spare_g001_oa21``
+   * - A missing database
+     - ``cannot run: no database at ...``
+
+Each bad input gave exit 1. The edited copies ended with ``check_spares: 10 passed, 1 failed``, except the rewired input (``9 passed, 2 failed``) and the unconnected supplies, checked without ``--firm`` (``9 passed, 1 failed``). The list and database faults ended with ``0 passed, 1 failed``.
+
+Checks of the final database
+----------------------------
+
+``make signoff`` runs ``checks/check_floorplan.py``, ``checks/check_cells.py``, ``checks/check_spares.py`` with both spare lists and the scan shift simulation on ``build/flow/9_eco.odb`` after the sign-off run, and the GDS rule of the flow runs ``checks/check_layers.py`` on the stream before it is kept. In run 012 all four passed: the floorplan check 9 of 9 (utilization 51.47% at the floorplan), the cell check 3 of 3 (61,197 standard cells, +9.3% on the plan, 5.6% SLVT), the scan shift simulation on all 16 chains of the final netlist, and no shape on M8, M9, V7 or V8 in ``9_eco.gds``. The SDC sets no limit on clock-path slew, so no slew check at every clock pin is made here; the flow checks the clock-pin slew at the typical corner after the tree and after the ECO (60 ps, 38.7 ps in run 012), and sign-off's clocks check measures it as well.
+
+The checks of the release 1.2 ECO (invalidate all) left the project with that ECO, whose change is now part of the RTL. You can still build release 1.2 and run its checks from commit e041ec2.
+
 
 Timing-model check
 ------------------

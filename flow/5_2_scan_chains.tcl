@@ -313,5 +313,9 @@ puts $stream "\]\}"
 close $stream
 puts "flow: wrote $build/scan_chains.json"
 
+# Add the spare cells
+source [file dirname [info script]]/spares.tcl
+create_spares $build/spares.txt
+load_spares
 check_constraints
 save_stage 5_2_scan_chains

@@ -17,6 +17,29 @@ foreach blockage [$block getBlockages] {
 # Legalize
 detailed_placement
 optimize_mirroring
+
+# Fix the spares where they stand
+# dont_touch does not stop the later legalizations from moving a placed
+# cell, so every spare is set FIRM here, and this place is the reference
+# of the spare check.
+set dbu [$block getDbUnitsPerMicron]
+set stream [open $build/spares_firm.txt w]
+puts $stream "# Spare cells as legalized and set FIRM, written by flow/5_4_detail_place.tcl"
+puts $stream "# instance master group x_um y_um orient"
+set firm 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![is_spare $name]} {
+    continue
+  }
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts $stream [format "%s %s %d %.3f %.3f %s" $name [[$inst getMaster] getName] \
+    [lindex [dict get $::spare_cells $name] 1] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient]]
+  incr firm
+}
+close $stream
+puts "flow: set $firm spare cells FIRM, listed in $build/spares_firm.txt"
 check_placement -verbose
 check_macros
 global_connect
@@ -39,6 +62,7 @@ foreach inst [$block getInsts] {
   }
 }
 set cells [expr {[llength [$block getInsts]] - [dict get $counts macros]}]
+puts "flow: $cells standard cells, [dict size $::spare_cells] of them spares"
 puts "flow: [dict get $counts macros] macros, [dict get $counts taps] taps,\
  [dict get $counts flops] scan flops, [dict get $counts buffers] buffers"
 set slvt_share [expr {100.0 * [dict get $counts SLVT] / $cells}]

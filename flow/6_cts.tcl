@@ -12,14 +12,20 @@ set dbu [$block getDbUnitsPerMicron]
 # The multiplexers and clock gates come from the RTL as RVT cells of the
 # smallest size. The SLVT multiplexer and ICGx2 take about 40 ps off the
 # insertion delay at the slow corner, for a dozen cells.
+set skipped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[is_spare [$inst getName]]} {
+    incr skipped
+    continue
+  }
   if {$master_name eq "AO22x2_ASAP7_75t_R" && [string match *_clock_mux.u_mux [$inst getName]]} {
     $inst swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
   } elseif {[string match ICGx*_ASAP7_75t_* $master_name]} {
     $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
   }
 }
+puts "flow: clock cell swap skipped $skipped spare cells"
 
 # Free the SRAM clock pins
 # The tree builder would put the macros on a tree of their own, clocked well
@@ -125,8 +131,13 @@ set clock_names {u_core_clock_mux.u_mux core_clk u_cfg_clock_mux.u_mux cfg_clk}
 set gate_knobs {}
 set leaf_knobs {}
 set clock_of {}
+set skipped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[is_spare [$inst getName]]} {
+    incr skipped
+    continue
+  }
   if {[string match ICG* $master_name]} {
     lassign [trace_clock_root $inst] mux gated
     lappend gate_knobs $inst
@@ -159,7 +170,7 @@ foreach inst [$block getInsts] {
   }
   dict set clock_of [$inst getName] [dict get $clock_names $mux]
 }
-puts "flow: [llength $gate_knobs] clock gates and [llength $leaf_knobs] ungated leaf buffers"
+puts "flow: [llength $gate_knobs] clock gates and [llength $leaf_knobs] ungated leaf buffers, $skipped spare cells skipped"
 
 # Rank the gate and leaf variants by delay
 set gate_ladder [delay_ladder [lindex $gate_knobs 0] CLK GCLK [concat \

@@ -133,8 +133,13 @@ check_placement -verbose
 # Nets whose pins changed lose their old wires, so that the router builds
 # them afresh.
 set changed 0
+set skipped 0
 foreach inst [$block getInsts] {
   if {[dict exists $kept [$inst getName]] && [dict get $kept [$inst getName]] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[is_spare [$inst getName]]} {
+    incr skipped
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -151,7 +156,7 @@ dict for {name flag} $touched {
     incr changed
   }
 }
-puts "flow: [dict size $touched] nets changed, $changed of them lost their wires"
+puts "flow: [dict size $touched] nets changed, $changed of them lost their wires, $skipped spare cells skipped"
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
 
 # Route every signal net again on the guides

@@ -29,22 +29,26 @@ backend_typical = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs; \
 $(eval $(call flow_stamp,6_cts,$(call flow_stage_inputs,5_place,6_cts) $(BACKEND_HELPERS) flow/backend_typical.tcl))
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_STAMPS)/6_cts
 	$(call flow_openroad,6_cts)
+	$(call flow_spare_check,6_cts,--firm $(FLOW_BUILD)/spares_firm.txt)
 	$(call backend_typical,6_cts,)
 
 # Route globally and repair
 $(eval $(call flow_stamp,7_1_global_route,$(call flow_stage_inputs,6_cts,7_1_global_route) $(BACKEND_HELPERS)))
 $(FLOW_BUILD)/7_1_global_route.odb: $(FLOW_STAMPS)/7_1_global_route
 	$(call flow_openroad,7_1_global_route)
+	$(call flow_spare_check,7_1_global_route,--firm $(FLOW_BUILD)/spares_firm.txt)
 
 # Route in detail
 $(eval $(call flow_stamp,7_2_detail_route,$(call flow_stage_inputs,7_1_global_route,7_2_detail_route) $(BACKEND_HELPERS)))
 $(FLOW_BUILD)/7_2_route.odb: $(FLOW_STAMPS)/7_2_detail_route
 	$(call flow_openroad,7_2_detail_route)
+	$(call flow_spare_check,7_2_route,--firm $(FLOW_BUILD)/spares_firm.txt)
 
 # Fill and write the final views
 $(eval $(call flow_stamp,8_finish,$(call flow_stage_inputs,7_2_route,8_finish) $(BACKEND_HELPERS) flow/backend_typical.tcl))
 $(FLOW_BUILD)/8_final.odb: $(FLOW_STAMPS)/8_finish
 	$(call flow_openroad,8_finish)
+	$(call flow_spare_check,8_final,--firm $(FLOW_BUILD)/spares_firm.txt)
 	$(call backend_typical,8_final,$(abspath $(FLOW_BUILD)/8_final.spef))
 
 # Mend the last violations on the final database
@@ -54,10 +58,12 @@ $(eval $(call flow_stamp,9_1_shift_hold,$(call flow_stage_inputs,8_final,9_1_shi
   constraints/iommu_shift.sdc $(BACKEND_HELPERS)))
 $(FLOW_BUILD)/9_1_shift_hold.odb: $(FLOW_STAMPS)/9_1_shift_hold
 	$(call flow_openroad,9_1_shift_hold)
+	$(call flow_spare_check,9_1_shift_hold,--firm $(FLOW_BUILD)/spares_firm.txt)
 
 $(eval $(call flow_stamp,9_eco,$(call flow_stage_inputs,9_1_shift_hold,9_eco) $(BACKEND_HELPERS) flow/backend_typical.tcl))
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_STAMPS)/9_eco
 	$(call flow_openroad,9_eco)
+	$(call flow_spare_check,9_eco,--firm $(FLOW_BUILD)/spares_firm.txt)
 	$(call backend_typical,9_eco,$(abspath $(FLOW_BUILD)/9_eco.spef))
 
 # Count the vias of the top cell on V1 to V6

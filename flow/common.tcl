@@ -77,14 +77,92 @@ proc read_constraints {} {
   }
 }
 
+# Read the spare list
+# A database that holds spare_ cells must come with their list, and the two
+# must name the same cells.
+set ::spare_cells {}
+proc load_spares {} {
+  set ::spare_cells {}
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      dict set found [$inst getName] 1
+    }
+  }
+  if {[dict size $found] == 0} {
+    return
+  }
+  set path $::build/spares.txt
+  if {![file exists $path]} {
+    error "flow: the database holds [dict size $found] spare cells, but $path is missing"
+  }
+  set stream [open $path]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {![regexp {^(spare_\S+) (\S+) (\d+) (-?[\d.]+) (-?[\d.]+)$} $line -> name master group x y]} {
+      close $stream
+      error "flow: unreadable line in $path: $line"
+    }
+    dict set ::spare_cells $name [list $master $group $x $y]
+  }
+  close $stream
+  foreach name [dict keys $found] {
+    if {![dict exists $::spare_cells $name]} {
+      error "flow: $name is not in $path"
+    }
+  }
+  foreach name [dict keys $::spare_cells] {
+    if {![dict exists $found $name]} {
+      error "flow: $name from $path is not in the database"
+    }
+  }
+  puts "flow: [dict size $::spare_cells] spare cells listed in $path"
+}
+
+proc is_spare {name} {
+  return [dict exists $::spare_cells $name]
+}
+
 # Stop on unconstrained endpoints and other set-up faults
+# The listed spares have tied clocks and inputs, so their pins are taken out
+# of the timer's lists, and any other pin or warning is a fault.
 proc check_constraints {} {
   tee -variable setup_log {check_setup -verbose}
-  set faults [regexp -all -inline -line {^Warning:.*$} $setup_log]
+  set faults {}
+  set skipped 0
+  set warning ""
+  set items {}
+  foreach line [concat [split $setup_log \n] {{Warning: end}}] {
+    if {[regexp {^Warning: (.*)$} $line -> text]} {
+      if {$warning ne ""} {
+        set others [lmap pin $items {
+          if {[is_spare [file dirname $pin]]} {
+            incr skipped
+            continue
+          }
+          set pin
+        }]
+        if {[llength $items] == 0 || [llength $others] > 0} {
+          lappend faults "$warning [lrange $others 0 4]"
+        } elseif {[regexp {There (?:is|are) (\d+) } $warning -> stated] && $stated != [llength $items]} {
+          lappend faults "$warning (listed [llength $items])"
+        }
+      }
+      set warning $text
+      set items {}
+    } elseif {$warning ne "" && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+      lappend items $pin
+    }
+  }
+  foreach fault $faults {
+    puts "flow: check_setup: $fault"
+  }
   if {[llength $faults] > 0} {
     error "flow: check_setup found [llength $faults] faults"
   }
-  puts "flow: check_setup is clean"
+  puts "flow: check_setup is clean, $skipped spare pins skipped"
 }
 
 # Load the previous stage
@@ -92,6 +170,7 @@ proc load_stage {name} {
   set path $::build/$name.odb
   puts "flow: reading $path"
   read_db $path
+  load_spares
   read_constraints
   source $::platform/setRC.tcl
 

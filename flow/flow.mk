@@ -78,6 +78,12 @@ flow_openroad = set -o pipefail; mkdir -p $(FLOW_BUILD)/logs; \
   $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/$(1).tcl \
   2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
 
+# Hold the spare cells to their list
+# A database that fails is set aside, so that make runs its stage again.
+flow_spare_check = set -o pipefail; $(PYTHON_EXE) checks/check_spares.py $(FLOW_BUILD)/$(1).odb \
+  --list $(FLOW_BUILD)/spares.txt $(2) 2>&1 | tee $(FLOW_BUILD)/logs/$(1)_spares.log \
+  || { mv $(FLOW_BUILD)/$(1).odb $(FLOW_BUILD)/$(1).odb.failed; exit 1; }
+
 $(eval $(call flow_stamp,2_floorplan,$(call flow_stage_inputs,1_synth,2_floorplan) flow/iommu_pins.txt))
 $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_STAMPS)/2_floorplan | $(FLOW_STAMPS)/platform.done
 	$(call flow_openroad,2_floorplan)
@@ -94,17 +100,20 @@ $(eval $(call flow_stamp,5_1_global_place,$(call flow_stage_inputs,4_pdn,5_1_glo
 $(FLOW_BUILD)/5_1_global_place.odb: $(FLOW_STAMPS)/5_1_global_place
 	$(call flow_openroad,5_1_global_place)
 
-$(eval $(call flow_stamp,5_2_scan_chains,$(call flow_stage_inputs,5_1_global_place,5_2_scan_chains)))
+$(eval $(call flow_stamp,5_2_scan_chains,$(call flow_stage_inputs,5_1_global_place,5_2_scan_chains) flow/spares.tcl))
 $(FLOW_BUILD)/5_2_scan_chains.odb: $(FLOW_STAMPS)/5_2_scan_chains
 	$(call flow_openroad,5_2_scan_chains)
+	$(call flow_spare_check,5_2_scan_chains,)
 
 $(eval $(call flow_stamp,5_3_repair,$(call flow_stage_inputs,5_2_scan_chains,5_3_repair)))
 $(FLOW_BUILD)/5_3_repair.odb: $(FLOW_STAMPS)/5_3_repair
 	$(call flow_openroad,5_3_repair)
+	$(call flow_spare_check,5_3_repair,)
 
 $(eval $(call flow_stamp,5_4_detail_place,$(call flow_stage_inputs,5_3_repair,5_4_detail_place)))
 $(FLOW_BUILD)/5_place.odb: $(FLOW_STAMPS)/5_4_detail_place
 	$(call flow_openroad,5_4_detail_place)
+	$(call flow_spare_check,5_place,--firm $(FLOW_BUILD)/spares_firm.txt)
 
 # Draw the placed layout
 # The GUI needs a display, so it runs under Xvfb, and the picture is reduced
