@@ -122,7 +122,7 @@ Second review
 Release 1.2 review
 ------------------
 
-The plan of the release 1.2 ECO (invalidate all on the routed database of release 1.1) was reviewed before the ECO was built. The fixes below belong to the ECO's flow and its sign-off configuration, ``signoff/iommu_inv_all.toml``, rather than to the specification, and the last column names the check that covers each one.
+The plan of the release 1.2 ECO (invalidate all on the routed database of release 1.1) was reviewed before the ECO was built. The fixes below belong to the ECO's scripts and its sign-off configuration rather than to the specification, and the last column names the check that covered each one in runs 019 and 020. The ECO is kept at commit e041ec2, from which release 1.2 can be built. Release 2.0 synthesizes invalidate all from the RTL, so R13 to R15 do not arise in its build, and the clock and scan checks of R16 are those of a metal-only fix with a spare flop (Autunite-IOMMU specification, Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -137,19 +137,59 @@ The plan of the release 1.2 ECO (invalidate all on the routed database of releas
      - The ECO copies the fan-in cone of every changed register. The forced match makes the next state of every valid bit depend on ``match_all``, so all 1,024 valid bits are changed registers. Their cones (set index, valid read multiplexers, way and routing comparators) are placed again as new logic without repair, beside the old copy that merge-or-allocate still reads. The start cells are locked and the clock tree is frozen, so the late clocking that closed the decision at +16.2 ps cannot be used, and setup fails at the slow corner. The walk-cache write enables are macro inputs, not registers, so a copy by register leaves them out, and a stale context can still write an old leaf table after the clear.
      - serious
      - The routed netlist is patched by hand: one OR gate after each endpoint comparison of the sequence, the ``match_all`` register, and the ``INV_CMD`` check and the ``CONFIG`` bit in the port. Equivalence is proved against the synthesized patched RTL, macro inputs included.
-     - sign-off's equiv and slack checks in the ECO configuration, and the count of added cells in the ECO's run record
+     - sign-off's equiv and slack checks in the release 1.2 configuration, and the count of added cells in run 019
    * - R14
      - No tried method held every other wire of this database in place. Routing only the changed nets against the kept wires, without guides, left 16 M2 markers. With guides, the router moved neighbouring wires to other tracks, and a repair session with extraction rewrote held wires.
      - serious
      - The held nets that block a pin of a new cell are cleared and routed again with guides, and they are counted in ``nets_rerouted``. The parasitics come from a SPEF written in a separate session. Only the layers that a trial route leaves untouched are frozen.
-     - sign-off's routing and frozen checks in the ECO configuration, with ``nets_rerouted`` against its goal
+     - sign-off's routing and frozen checks in the release 1.2 configuration, with ``nets_rerouted`` against its goal (runs 019 and 020)
    * - R15
      - A frozen table that forbids every change contradicts the ECO's own edits. Gates swept from the netlist count as removed start cells, and a start cell resized to a cell of another footprint is legalized to another site.
      - moderate
      - The except list is generated from the patch (added sinks, swept and swapped cells), with a reason for each entry. A start cell is changed only to a cell of the same footprint.
-     - sign-off's frozen check, and the except list beside the patch
+     - sign-off's frozen check in the release 1.2 configuration, and the except list generated beside the patch at commit e041ec2
    * - R16
      - The invalidation control has no clock gate. A ``match_all`` register hung on the nearest gate (the ``INV_PAGE_LO`` write gate or a context's key gate) is not clocked in the command's accept cycle, and the command then runs as an invalidation by endpoint of ``INV_ENDPOINT``.
      - moderate
      - The register is clocked from the ungated ``core_clk`` leaf net of the invalidation control's state registers, and its clock-pin slew is checked. It is stitched beside those registers in their scan chain, and hold in shift mode is repaired.
-     - the invalidate-all testbench cases on the ECO netlist through sign-off's gatesim, the scan shift simulation of the changed chain, and sign-off's clock and slack checks
+     - the invalidate-all testbench cases on the ECO netlist through sign-off's gatesim, the scan shift simulation of the changed chain, and sign-off's clock and slack checks (runs 019 and 020)
+
+Release 2.0 review
+------------------
+
+The plan of release 2.0 (invalidate all folded into the RTL, and spare cells in the base layers) was reviewed before the spare cells were built. The fixes belong to the flow and the project's checks, and are described in the Autunite-IOMMU specification and the Autunite-IOMMU physical design flow, both under Spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - The spare flop and the spare clock gate have their clock pins tied low and every other input tied. ``check_setup`` lists their pins as unclocked and unconstrained, and every stage from the scan stage on stops on its constraint check.
+     - serious
+     - The constraint check of each stage skips exactly the pins of the spares listed in ``spares.txt``, reports how many it skipped and still fails on any other pin. A database that holds a spare cell without its list stops the stage.
+     - the constraint check run on a database with one unlisted tied flop (must fail) and on the spare database (passes), and CI's flow to global placement
+   * - R18
+     - Flow loops and project checks that pick cells by master take the spares for working cells. The clock stage swaps the flavour of every clock gate, the dont_touch spare gate included, and its clock-root trace finds a tie cell at the spare gate's clock pin. The scan stage counts the spare flop as a scan flop behind neither clock, and the cell and floorplan checks find it on no scan chain.
+     - serious
+     - Every such loop and check skips exactly the listed spares, prints how many it skipped and still fails on any other cell. A spare check (``checks/check_spares.py``) holds every database from the scan stage on to the spare lists.
+     - the clock stage and the project checks in the single-pass build of release 2.0, and the spare check seen failing on a database with a spare moved and a spare input rewired
+   * - R19
+     - The closure stage gives every tie load a tie cell of its own, which was added for a TIELO with 198 loads (run 016). On the spare tie nets it disconnects the inputs of dont_touch spares from their own tie cells.
+     - serious
+     - A spare tie cell drives at most 10 inputs of its own group, two short of the spare check's limit of 12, and the closure stage leaves the spare tie nets as they are.
+     - the closure stage (``flow/9_eco.tcl``) in the single-pass build of release 2.0, sign-off's slew and fanout checks, and the spare check's tie-net test, which counts the loads of each tie cell in its group
+   * - R20
+     - dont_touch keeps a spare from being resized or removed but not from being moved. Legalization in the clock, routing and closure stages shifts spares aside for new buffers, so the spare lists no longer give their places.
+     - moderate
+     - Every spare is set FIRM right after legalization in the detailed placement stage, which writes its place to ``spares_firm.txt``, the reference place for every later stage.
+     - the spare check after every later stage, with the count of moved spares in the run record
+   * - R21
+     - The spares use up the cell check's margin. The 61,952 standard cells of run 016 and 1,824 spares make 63,776 against the limit of 63,800 (58,000 planned and 10%), so a few more closure buffers fail the check.
+     - moderate
+     - The cell check counts the block without spares against the planned size and the spares against their list, and reports both. The spares count in the SLVT share, which is also reported without them.
+     - the cell check in the single-pass build of release 2.0, with both counts in the run record and the README

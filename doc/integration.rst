@@ -3,7 +3,7 @@ Autunite-IOMMU integration notes
 
 Autunite-IOMMU (``iommu``) is a hard block of the host bridge, one for each PCIe Gen5 x16 stack, and the processor carries eight copies. It is built on ASAP7 with the reduced M1 to M7 stack and runs at 1.0 GHz. This page gives what you need to place, feed, clock, reset and test it. The ports and their protocols are in the Autunite-IOMMU interface, and the timing constraints in Autunite-IOMMU constraints.
 
-Every measured figure here comes from the routed design of run 016 in the runs table, the build of release 1.0, which is signed off with nothing open. Figures that rest on the typical-only SRAM timing views or on the estimated macro power are marked as estimates.
+Every measured figure here comes from the routed design of run 016 in the runs table, the build of release 1.0, which is signed off with nothing open. Release 2.0 adds invalidate all in the RTL and spare cells in the layout, and keeps the outline, the pins and the power grid given here. Figures that rest on the typical-only SRAM timing views or on the estimated macro power are marked as estimates.
 
 Outline
 -------
@@ -325,7 +325,7 @@ The block has 16 scan chains of SDFH flip-flops. ``scan_in[i]`` feeds chain i, a
      - 103
      - inverted
 
-The chains hold 10,508 flip-flops. Each flip-flop passes its data on from QN, so a chain of odd length returns the complement of what was shifted in. A full load of the longest chain takes 694 ``scan_clk`` cycles, 6.94 us at 100 MHz.
+The chains hold 10,508 flip-flops. Each flip-flop passes its data on from QN, so a chain of odd length returns the complement of what was shifted in. A full load of the longest chain takes 694 ``scan_clk`` cycles, 6.94 us at 100 MHz. From release 2.0 the chains also hold the ``match_all`` register of the invalidation control, one flip-flop more, and the chain list of the build gives their lengths. The spare flops are on no chain.
 
 .. list-table:: Test ports
    :header-rows: 1
@@ -358,6 +358,28 @@ Power
 
 The workload runs on the final netlist with extracted parasitics at the 1.0 GHz ``core_clk`` period. The figure includes the estimated macro power given under Supply pins and bumps, so it is an estimate.
 
+You can split the power of a routed database by group with ``make power-split DB=build/flow/9_eco.odb``. The target reads the netlist and the SPEF that sit beside the database (``9_eco.v`` and ``9_eco.spef``), and the spare list ``spares.txt`` of the same folder if there is one. It runs the ``workload`` test of the testbench on that netlist with Verilator, with the cell models written from the typical Liberty and the SRAM models of the testbench, and dumps the block's switching activity as SAIF. One OpenSTA session then reads the typical libraries, the database, the functional SDC with propagated clocks, the SPEF and the SAIF, and reports the power. The split is written to ``build/power/power_split.txt`` and printed as it is written.
+
+.. list-table:: Lines of the power split
+   :header-rows: 1
+
+   * - Line
+     - Content
+   * - clock network
+     - Clock buffers and clock gates, with the switching of the clock nets they drive (OpenSTA's Clock group)
+   * - registers
+     - Flip-flops, with the internal power of their clock pins (Sequential group)
+   * - combinational logic
+     - Every other standard cell (Combinational group)
+   * - macros
+     - The eight SRAM macros, from their Liberty power tables
+   * - leakage
+     - Leakage of every group, and of the spare cells on their own with their share of it
+   * - SAIF annotated
+     - Pins that took their activity from the simulation, against every pin of the design
+
+The target fails if a file is missing, if the workload run does not end with ``BENCH PASS``, if the SAIF is empty or has no block at ``power_tb/bench/dut``, if it annotates no pin, or if the spare list and the ``spare_`` cells of the database differ. A SAIF that covers less than half of the pins is reported as a warning. The macro line comes from the kit's generated SRAM views, so it is an estimate, like the macro power under Supply pins and bumps. A run takes about 12 minutes on 4 threads, most of it in the Verilator build.
+
 Hand-off views
 --------------
 
@@ -375,7 +397,7 @@ Hand-off views
    * - Liberty
      - ``iommu_MODE_CORNER_early.lib`` and ``iommu_MODE_CORNER_late.lib`` for the func and shift modes at the slow, typical and fast corners: twelve libraries, a pair for each mode and corner.
    * - Netlist
-     - Verilog netlist of the routed design, without fill and tap cells.
+     - Verilog netlist of the routed design, without fill and tap cells. From release 2.0 it holds the spare cells.
    * - SPEF
      - Parasitics extracted from the routed design. The platform's extraction rules hold one corner, so one extraction serves all three corners.
    * - SDC
@@ -383,10 +405,15 @@ Hand-off views
    * - Pin order
      - ``iommu_pins.txt``, the reference for the pin order.
 
-Release 1.2 views
-~~~~~~~~~~~~~~~~~
+Spare cells in the views
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 (invalidate all) is the release 1.1 layout with a functional ECO, so its views are written from the ECO database ``build/eco/inv_all/10_eco`` by ``make eco-views`` to ``build/eco/inv_all/views/``, in the same form as above. The timing models, the resolved constraints, the abstract LEF and the notes are committed under ``views/inv_all/``. The GDS, the SPEF and the netlist are too large to commit, so ``views/inv_all/MANIFEST.txt`` holds their SHA-256 checksums (the GDS with the library and structure times that the writer stamps set to zero, the SPEF without its ``*DATE`` line), and sign-off's rebuilt check holds that list equal to a rebuild as well. The views of release 1.1 under ``views/`` stay as they were. The ports, the outline, the pins and the supply straps are unchanged, and so is the timing at the ports to within the model check's tolerance. One scan chain grows by one flop: chain 6 holds ``match_all`` between ``u_inval.by_page`` and its old successor, so it is 694 flip-flops long, and its data comes out of ``scan_out[6]`` no longer inverted. The chain list of release 1.2 is ``build/eco/inv_all/scan_chains.json``.
+From release 2.0 the netlist, the SPEF and the GDS hold the spare cells, 96 groups of 19 cells named ``spare_gNNN_ROLE`` (Autunite-IOMMU specification, Spare cells). Every spare input is tied low inside the block and every spare output is left unconnected, so a netlist check at chip level will list unloaded outputs on these cells. No spare is on a scan chain or a clock net, and the timing models hold no arc through one.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+Release 1.2 (invalidate all) was the release 1.1 layout with a functional ECO, and its views were written from the ECO database. They are kept, with the ECO that wrote them, at commit e041ec2. In release 2.0 invalidate all is synthesized from the RTL, and ``make views`` writes its views as above.
 
 Reading the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -479,6 +506,6 @@ These are the registers that the sign-off run of run 016 named in its own writte
 Rebuilding the block
 --------------------
 
-The repository builds from its own checkout and the installed tools: OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (``$FLOW_HOME``), Yosys, KLayout, Icarus Verilog, Verilator and the ``signoff`` command. ``make signoff`` builds everything from the RTL to GDS and runs sign-off, for release 1.1 and for the release 1.2 ECO on it. From a clean checkout it takes 2.7 to 5.5 hours on 15 cores (9,614 s in run 020 for both releases; for release 1.1 alone 8,012 s in run 018, 9,047 s in run 017, 8,526 s in run 016, 17,893 s on another machine of the same kind, most of the spread in the clock stage's serial late-clock step), and it needs about 20 GB of memory for detailed routing.
+The repository builds from its own checkout and the installed tools: OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform (``$FLOW_HOME``), Yosys, KLayout, Icarus Verilog, Verilator and the ``signoff`` command. ``make signoff`` builds everything from the RTL to GDS and runs sign-off. From a clean checkout release 1.1 took about 2 to 5 hours on 15 cores (8,012 s in run 018, 9,047 s in run 017, 8,526 s in run 016, 6,919 s as part of run 020, and 17,893 s on another machine of the same kind, most of the spread in the clock stage's serial late-clock step), and it needs about 20 GB of memory for detailed routing. Release 1.1 can be built from commit ef36209 and release 1.2 from commit e041ec2.
 
 The product drops M8, M9, V7 and V8 to save wafer cost, so the block and the chip route and feed power on M1 to M7 only. ``make platform`` derives this technology from the installed kit with ``flow/make_platform.py``. The script copies ``$FLOW_HOME/platforms/asap7`` to ``build/platform/asap7_m7`` and removes V7, M8, V8 and M9, together with V9 and Pad, because these two sit on M9 and would otherwise leave a cut from M7 to Pad. Every via, via rule, track, RC setting and KLayout entry that names a removed layer goes with it. The script stops if an edited file has anything but removals, so the kit's DRC deck and extraction rules are kept unchanged and apply as they are. The ``openlane`` folder is not copied.

@@ -142,10 +142,27 @@ Resets
 
 Both resets are synchronous and active low. Each domain registers its own reset once: the raw input clears the ready and valid registers of the domain's ports at the first edge where it is low, and the registered copy clears the logic behind them one edge later. A port therefore never completes a handshake at an edge where its logic is held in reset. The registers of the configuration handshake are cleared on both sides by either raw reset, which each domain samples directly as a timed synchronous input.
 
+.. list-table:: Resets acting alone
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - The request, response and AXI4 read ports drop their ready and valid outputs at the first edge. Every queued request, open context, pending entry and outstanding read is dropped, and the post-reset sweep clears the tables after the reset. The cfg half of the handshake answers an access in flight with SLVERR.
+   * - ``cfg_rst_n``
+     - 2 ``cfg_clk`` cycles
+     - The AXI4-Lite port drops its ready and valid outputs at the first edge, and an access in progress is dropped. The core domain finishes a command that it had started and loses its answer. Translation and the core-domain registers are not changed.
+
+The lengths follow from the handshake. The cfg domain samples ``core_rst_n`` only at its own edges, every second core edge, so a core reset must span at least one cfg edge to clear both toggles of the handshake together: 2 core cycles is the least that works, and 4 leaves one more cfg edge of margin. The core domain samples the cfg reset through its registered copy, which stays low for one full cfg cycle, or two core edges, after one cfg cycle of reset: 1 cfg cycle is the least that works, and 2 leaves one cycle of margin. The testbench applies both resets at these minimum lengths, alone and together, from a random state and in every cycle of a transfer between the domains.
+
 Size
 ----
 
 The first synthesis, at 24 contexts, gave 62,391 cells, well above the 48,000 placed instances that the block was planned at. ``MISS_CONTEXTS`` is therefore set to 16, the smallest accepted count, which gave 53,508 cells (7,005 um2 of standard cells beside 8,096 um2 of macros) and 53,737 placed standard cells after repair (runs 002 and 005 in the runs table). The planned size is corrected to about 56,000 instances once the clock tree and hold repair are added, and to about 58,000 instances for closure. The closure adds chains of late clock buffers ahead of the registers of the merge-or-allocate decision (Clocks and modes) and hold buffers for a hold margin of 8 ps after routing, where 5 ps had left the design 1.1 ps short. At global route the late clocking added about 480 cells over run 012 (65,611 cells), and an 8 ps hold margin needed about 900 buffers on the final database of run 012. The closing build placed 61,952 standard cells (run 016). The largest units are the miss contexts with their comparators, the replacement state (1,024 valid bits and 768 pseudo-LRU bits with their per-set update logic), the pending buffer and the walk engine's per-context slots.
+
+Release 2.0 adds the spare cells (Spare cells), 96 groups of 19 cells, or 1,824 spare cells. Counted with the block, they would use up all of the 10% that the cell check allows above the planned size, because the 61,952 standard cells of run 016 and 1,824 spares make 63,776 against a limit of 63,800. The cell check therefore reports two counts. The block without its spares is held to the planned size with the 10% margin, and the spares are counted against their list (``build/flow/spares.txt``), which they must match cell for cell.
 
 Floorplan
 ---------
@@ -211,20 +228,76 @@ The grid uses M1 to M7 only, and the chip's bumps land on the M7 straps.
 
 The M7 pitch of 5 um divides the planned 50 um bump pitch, so every bump lands on the same pattern of straps. Each bump is a 16 um pad, which covers three straps of its rail, and sign-off gets a source point on each of them. Chip integration must confirm the bump pitch and pad size. The walk cache fills the north-east corner, north and east of the last VSS bumps, so its ground current would reach them through three M7 straps only, which gave a VSS drop of 3.58% in run 012. The seven added VSS straps bring it to 2.38% (run 016), and the two western ones lie under the VSS pads of the column at x = 183.16 um, which then cover five straps. The vias between the M6 and M7 straps are given a cut pitch, because the generator's default packing breaks the V6 spacing rule.
 
-.. list-table:: Resets acting alone
+Spare cells
+-----------
+
+From release 2.0 the base layers hold spare cells, so that a later logic change can be made in metal alone. They stand in groups of 19 LVT cells (``_ASAP7_75t_L``), the flavour that synthesis maps the logic to.
+
+.. list-table:: A spare group
    :header-rows: 1
 
-   * - Reset
-     - Minimum length
-     - Effect
-   * - ``core_rst_n``
-     - 4 ``core_clk`` cycles
-     - The request, response and AXI4 read ports drop their ready and valid outputs at the first edge. Every queued request, open context, pending entry and outstanding read is dropped, and the post-reset sweep clears the tables after the reset. The cfg half of the handshake answers an access in flight with SLVERR.
-   * - ``cfg_rst_n``
-     - 2 ``cfg_clk`` cycles
-     - The AXI4-Lite port drops its ready and valid outputs at the first edge, and an access in progress is dropped. The core domain finishes a command that it had started and loses its answer. Translation and the core-domain registers are not changed.
+   * - Roles
+     - Cells
+     - Inputs
+   * - ``inv0``, ``inv1``
+     - INVx2
+     - 1 each
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``
+     - NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x2
+     - 2 each
+   * - ``ao21``, ``oa21``
+     - AO21x1, OA21x2
+     - 3 each
+   * - ``aoi22``, ``oai22``, ``and4``
+     - AOI22x1, OAI22x1, AND4x1
+     - 4 each
+   * - ``buf``
+     - BUFx4
+     - 1
+   * - ``flop``
+     - SDFHx1, the block's scan flop
+     - 4 (CLK, D, SI, SE)
+   * - ``gate``
+     - ICGx1, the clock gate
+     - 3 (CLK, ENA, SE)
+   * - ``tie0`` to ``tie3``
+     - TIELOx1
+     - none
 
-The lengths follow from the handshake. The cfg domain samples ``core_rst_n`` only at its own edges, every second core edge, so a core reset must span at least one cfg edge to clear both toggles of the handshake together: 2 core cycles is the least that works, and 4 leaves one more cfg edge of margin. The core domain samples the cfg reset through its registered copy, which stays low for one full cfg cycle, or two core edges, after one cfg cycle of reset: 1 cfg cycle is the least that works, and 2 leaves one cycle of margin. The testbench applies both resets at these minimum lengths, alone and together, from a random state and in every cycle of a transfer between the domains.
+A group thus holds 15 logic cells with 38 inputs and 4 tie cells, 7.83 um of row or 2.11 um2 in all. The mix follows the one logic change made so far on a routed layout, the invalidate-all patch of release 1.2, which used INVx1, OAI22x1, AO21x1, OA21x2, OA31x2, NOR3xp33, OR2x2, AND4x1, AND5x1, AO31x2, SDFHx1 and two buffers. The group covers those functions with its two-level AND-OR and OR-AND cells and its 4-input AND, and a wider function takes two of its cells (an OA31 as an OR2 into an OA21, an AND5 as an AND4 into an AND2). The XOR serves parity and compare fixes. The register and the clock gate let a fix add state on an ungated or a gated clock.
+
+Placement
+   The groups stand on a lattice of 16.2 um by 13.5 um over the core, whose points are found from the rows. A group is placed as a tight cluster over three adjacent rows, each row's run centred on its point, so that a fix finds all of its cells together. A point is kept where the rows hold the cluster clear of the keep-outs: 3 um around each macro (its 1 um halo and 2 um more), the 6 um band along the south edge, where the port buffers stand, and the mouth of each pin channel, 12 um above and below the macro row's lower edge, because the pin escapes need that room. Where a lattice point misses, the cluster goes to the nearest point within half a pitch that holds it, or is left out. Any standard cell that is then farther than 18 um from a group centre gets a group of its own at the nearest point that holds one, and the scan stage fails if a cell stays farther than 20 um. On this floorplan the lattice gives 96 groups, 1,824 spare cells and 203 um2, 2.2% of the standard-cell area, and no extra group is needed. The spares are added after the floorplan, so they do not enter the starting utilization.
+
+Names
+   Each spare is named ``spare_gNNN_ROLE``, where NNN is the group number from 000 and ROLE is one of the roles above. The tie nets of a group are ``spare_gNNN_low0`` to ``spare_gNNN_low3``, because the SPEF reader and Yosys fail on a net and an instance of one name.
+
+Ties
+   Every input of a logic cell is tied low by one of the four tie cells of its own group, the flop's CLK, D, SI and SE and the clock gate's CLK, ENA and SE included. A tie cell drives at most 10 inputs, and the spare check fails a tie cell with more than 12. The outputs are left unconnected, and the supply pins are connected to VDD and VSS by the global connection rules like every other cell.
+
+Tied clock pins
+   The clock pins of the spare flop and the spare clock gate are tied low, so the timer lists their pins as unclocked and unconstrained. The constraint check of every stage, which otherwise stops on such a pin, skips exactly the pins of the listed spares, reports how many it skipped and still fails on any other pin. The spare flop is in no scan chain, and the scan stage's flop count, the clock stage's clock-gate flavour swap and clock-root trace, and the project's cell and floorplan checks skip the listed spares in the same way.
+
+Protection
+   Every spare gate, the spare clock gate and the tie cells are set dont_touch at creation, so that no repair resizes, buffers or removes them. The spare flop is not, because a dont_touch flop stops the clock-tree builder (ODB-0370). dont_touch does not keep a cell in place, so every spare is set FIRM right after legalization. The closure stage gives other tie loads a tie cell of their own, but it leaves the spare tie nets as they are.
+
+.. list-table:: Spare lists in the build folder
+   :header-rows: 1
+
+   * - File
+     - Written by
+     - Line for each spare
+   * - ``spares.txt``
+     - the scan stage, when the spares are created
+     - instance, master, group, x and y in um of the lower-left corner as placed before legalization
+   * - ``spares_firm.txt``
+     - the detailed placement stage, right after legalization, when every spare is set FIRM
+     - instance, master, group, x and y in um, orientation
+
+Comment lines start with ``#``. ``spares_firm.txt`` is the reference place of every spare for every later stage. The spare check (Autunite-IOMMU checks) runs after every stage from the scan stage on and in ``make signoff``, and holds each database to the lists. The spares count in the SLVT share of the cell check, which also reports the share without them.
+
+Metal-only fix
+   To make a logic change on this layout in metal alone, take the spares from the groups nearest the change. Lift dont_touch from the spares and the tie cells that the fix rewires, and rewire them in metal. Connect a spare flop's CLK to the nearest ungated leaf net of the right clock and check its clock-pin slew and its skew there, as the release 1.2 register was checked. Stitch the flop into its scan chain next to a neighbour on that leaf and check shift-mode hold on the two new connections. Route only the touched nets, with every other wire held (run 019). Sign off with a ``[frozen]`` table that keeps ``base_layers`` as well as the ports, the pins, the outline, the placement and the clock tree.
 
 Hand-off timing views
 ---------------------
@@ -240,13 +313,13 @@ The block is handed over with timing models and constraints for each mode (func,
 RTL freeze
 ----------
 
-The RTL under ``rtl/`` is frozen. The first routed layouts and the whole sign-off runs on them (runs 010, 012 and 016 in the runs table) called for no change of the design's logic. Their misses came from the flow: a name clash in the clock nets, a gated register that the clock stage moved onto an ungated tap, macros left unfixed by an ECO step, slew and hold without repair after routing, setup on the merge-or-allocate decision, the VSS drop at the walk cache, the spacing between the walk-cache macros and a tie cell with a 198-pin net, all mended in the flow. Run 016 is signed off with nothing open. Sign-off's coverage check stands at 99.4% of lines and 99.0% of branches, against its bars of 90%, with no exclusion, and runs in CI (``make ci``).
+The RTL under ``rtl/`` is frozen. The first routed layouts and the whole sign-off runs on them (runs 010, 012 and 016 in the runs table) called for no change of the design's logic. Their misses came from the flow: a name clash in the clock nets, a gated register that the clock stage moved onto an ungated tap, macros left unfixed by an ECO step, slew and hold without repair after routing, setup on the merge-or-allocate decision, the VSS drop at the walk cache, the spacing between the walk-cache macros and a tie cell with a 198-pin net, all mended in the flow. Run 016 is signed off with nothing open. Sign-off's coverage check stood at 99.4% of lines and 99.0% of branches on that RTL, and stands at 99.4% and 98.8% with invalidate all (run 019), against its bars of 90%, with no exclusion. It runs in CI (``make ci``).
 
 The final outline that the 52% starting utilization gives is a die of 216.864 x 144.720 um (31,385 um2) with a core of 212.544 x 140.400 um (29,841 um2). The utilization measured at the floorplan is 51.47% (runs 012 and 016).
 
-A later RTL change needs a reason from a report, a review finding or a failing test, and is listed here with that reason. One has been made since the freeze. The walk arbiter (``iommu_walk_arbiter``) gained an assertion that checks each grant against a plain model of the rotation, because sign-off's mutant 9 in that arbiter survives the port-level bench (Autunite-IOMMU verification plan). The model and the assertion are left out of synthesis, and the synthesized netlist is byte for byte the same as before. The setup miss of run 012 on the pending entries' gate enables is taken up in the clock stage (Clocks and modes) rather than by a registered enable for those gates, so the RTL of the decision is unchanged.
+A later RTL change needs a reason from a report, a review finding, a failing test or a new requirement, and is listed here with that reason. Two have been made since the freeze. The walk arbiter (``iommu_walk_arbiter``) gained an assertion that checks each grant against a plain model of the rotation, because sign-off's mutant 9 in that arbiter survives the port-level bench (Autunite-IOMMU verification plan). The model and the assertion are left out of synthesis, and the synthesized netlist is byte for byte the same as before. The setup miss of run 012 on the pending entries' gate enables is taken up in the clock stage (Clocks and modes) rather than by a registered enable for those gates, so the RTL of the decision is unchanged.
 
-Release 1.2 adds invalidate all (Invalidation) as a functional ECO on the routed database of release 1.1. The RTL under ``rtl/`` stays that of release 1.1, and the change is kept as a patch of it beside the ECO. The patch adds ``match_all`` and its OR gates, accepts the value 4 in the ``INV_CMD`` check of the AXI4-Lite port, sets ``CONFIG[20]`` and adds the assertion on the accept cycle. The patched RTL is synthesized with the release 1.1 settings, and the equivalence check holds the patched routed netlist to it.
+Invalidate all (Invalidation) was required for release 1.2, which added it as a functional ECO on the routed database of release 1.1 (runs 019 and 020). Release 2.0 takes the change into the RTL and the testbench. The RTL adds ``match_all`` and its OR gates, accepts the value 4 in the ``INV_CMD`` check of the AXI4-Lite port, sets ``CONFIG[20]`` and adds the assertion on the accept cycle, and it is synthesized with the same script and settings as release 1.1. Release 2.0 also places spare cells in the base layers (Spare cells). Release 1.1 can still be built from commit ef36209, and release 1.2, whose ECO scripts live there, from commit e041ec2.
 
 Verification
 ------------

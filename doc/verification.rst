@@ -63,7 +63,7 @@ Checks at the ports
    * - AXI4 read data
      - ``m_axi_rready`` is 1 from the third cycle after a core reset ends, and 0 after a reset edge. Reads issued before a reset are never answered after it.
    * - AXI4-Lite
-     - OKAY, SLVERR or DECERR as the register table gives, with ``bready`` and ``rready`` held high or random. Read data of every register, byte strobes, TABLE_CMD and INV_CMD refused without all four strobes, INV_CMD refused without exactly one bit (in release 1.2, unless the word is 1, 2 or 4), refused before ``STATUS.READY`` and while INV_BUSY is 1. ``bvalid`` and ``rvalid`` only for a taken access, and held with their fields until ready. Every ready and valid output is 0 after a cfg reset edge.
+     - OKAY, SLVERR or DECERR as the register table gives, with ``bready`` and ``rready`` held high or random. Read data of every register, byte strobes, TABLE_CMD and INV_CMD refused without all four strobes, INV_CMD refused without exactly one bit (from release 1.2, unless the word is 1, 2 or 4), refused before ``STATUS.READY`` and while INV_BUSY is 1. ``bvalid`` and ``rvalid`` only for a taken access, and held with their fields until ready. Every ready and valid output is 0 after a cfg reset edge.
    * - STATUS
      - READY is 0 after a core reset until the sweep ends. INV_BUSY reads 1 right after an invalidation by endpoint starts and while older responses wait at the response port, and returns to 0.
 
@@ -113,7 +113,7 @@ Runs
      - Every set once after the sweep, then twenty rounds of one access to every set, each predicted as a hit or a miss by a tree pseudo-LRU model and judged by latency (a hit within 24 cycles, a miss after at least 28, with read data after 30 cycles or more). Walk-cache read counts for a region's first and later pages, after page and endpoint invalidations, for a leaf table out of range and for a walk during an invalidation. Finally every context is opened and merged into, and no page is walked twice.
      - R1, R9
 
-Each run takes its own seed (``+seed``), which drives the traffic, the latencies and the memory layout. The findings R10 and R12 are covered by sign-off and the flow, not by the testbench.
+Each run takes its own seed (``+seed``), which drives the traffic, the latencies and the memory layout. The findings R10, R12 and R17 to R21 are covered by sign-off, the flow and the project's checks, not by the testbench.
 
 Every case of the second review has a directed step of its own. The step prints the progress line given below, so you can find it in the log.
 
@@ -222,7 +222,7 @@ The kit's models of the clock-gate and multiplexer cells read their inputs throu
 Results
 -------
 
-The runs below are from ``tests/run_bench.sh`` on the RTL as it stands (``MISS_CONTEXTS`` 16), each a single Verilator run. All twelve together take about 7 seconds, of which the ``tables`` run with its 117 descriptor writes takes a third.
+The runs below are from ``tests/run_bench.sh`` on the RTL of release 2.0, with invalidate all (``MISS_CONTEXTS`` 16), each a single Verilator run. All twelve together take about 8 seconds, of which the ``tables`` run with its 117 descriptor writes takes more than a quarter.
 
 .. list-table::
    :header-rows: 1
@@ -249,20 +249,20 @@ The runs below are from ``tests/run_bench.sh`` on the RTL as it stands (``MISS_C
      - 0.5
    * - ``tables``
      - pass
-     - 110,514
-     - 2.2
+     - 110,496
+     - 2.4
    * - ``answers``
      - pass
      - 19,325
      - 0.5
    * - ``invalidate``
      - pass
-     - 25,478
-     - 0.6
+     - 52,314
+     - 1.1
    * - ``resets``
      - pass
-     - 26,443
-     - 0.5
+     - 40,046
+     - 0.8
    * - ``backpressure``
      - pass
      - 16,313
@@ -282,7 +282,7 @@ The runs below are from ``tests/run_bench.sh`` on the RTL as it stands (``MISS_C
 
 The ``workload`` run gives ``hits_per_kcycle`` 1000 and ``hit_latency_cycles`` 5. Every run also passes with two other seeds, made by putting 2 or 3 in front of its seed (``+seed=21`` and ``+seed=31`` for ``workload``).
 
-Sign-off's function checks (design, bench, coverage and mutants, with the default mutant draw) were run on the twelve runs of ``tests/cases/bench_runs.txt``.
+Sign-off's function checks (design, bench, coverage and mutants, with the default mutant draw) were run on the twelve runs of ``tests/cases/bench_runs.txt`` with the RTL of release 1.1, which the table gives. On the RTL with invalidate all they gave 99.4% of lines, 98.8% of branches and the same mutant counts (run 019).
 
 .. list-table::
    :header-rows: 1
@@ -320,7 +320,7 @@ Each new check was seen to fail once on a changed copy of the RTL or of the test
 * output buffer fill (S5), with an intake queue of 7: 15 hits were taken,
 * the sweep ends of the refused merge, with the sweep narrowed to 3 and 2 cycles before the handshake, and the distance coverage of the rebase case, through an error in an earlier version of the testbench.
 
-The four-state check passes on this RTL: 1,428 cycles, 26 responses and 11 reads, with every output known after its reset.
+The four-state check passes on the RTL of release 2.0 as it did on that of release 1.1: 1,428 cycles, 26 responses and 11 reads, with every output known after its reset.
 
 Surviving mutants
 -----------------
@@ -331,10 +331,10 @@ No test at the ports can tell this apart from the design. The Autunite-IOMMU spe
 
 The arbiter carries an assertion that compares each grant with a plain model of the rotation, which keeps the index of the last grant. With the change of mutant 9 made by hand in the RTL, 11 of the 12 bench runs fail on that assertion (in ``u_walk.u_issue_arbiter`` and ``u_walk.u_access_arbiter``), and all 12 pass on the design. Sign-off's mutant check still finds mutant 9 surviving, because it mutates the synthesized netlist, where the assertion and its model are absent. The model is kept out of synthesis (``ifndef SYNTHESIS``), so that the netlist is byte for byte the one synthesized without it. Mutant 9 therefore stays listed here as a weakness of the port-level bench: no test at the ports tells it apart.
 
-Release 1.2 cases (invalidate all)
-----------------------------------
+Invalidate-all cases (added in release 1.2)
+-------------------------------------------
 
-The testbench of release 1.2 is the release 1.1 testbench with ``eco/inv_all/tb.patch`` applied, which ``make eco-source`` does in ``build/eco/inv_all/src/``. It keeps the twelve runs and their seeds, and adds steps at the end of ``invalidate`` and ahead of the final traffic of ``resets``. The reference model learns invalidate all: once ``STATUS`` reads INV_BUSY 0, every response of every endpoint must use the tables in memory as they were when the command started, or later. ``CONFIG`` must read bit 20 as 1 and bits 31 to 21 as 0 in every run. The sample is 28 cached pages, four for each of seven endpoints, at most two in one cache set.
+Release 1.2 added steps for invalidate all at the end of ``invalidate`` and ahead of the final traffic of ``resets``, and kept the twelve runs and their seeds. In release 1.2 they lived in a patch of the testbench beside the ECO (commit e041ec2), and from release 2.0 they are part of the testbench itself. The reference model handles invalidate all: once ``STATUS`` reads INV_BUSY 0, every response of every endpoint must use the tables in memory as they were when the command started, or later. ``CONFIG`` must read bit 20 as 1 and bits 31 to 21 as 0 in every run. The sample is 28 cached pages, four for each of seven endpoints, at most two in one cache set.
 
 .. list-table::
    :header-rows: 1
@@ -364,9 +364,9 @@ The testbench of release 1.2 is the release 1.1 testbench with ``eco/inv_all/tb.
      - reset in the sweep
      - a core reset 0 to 150 cycles into the sweep leaves INV_BUSY at 0 once READY is 1, and a later endpoint invalidation leaves the other endpoints' pages hitting. A cfg reset 0 to 150 cycles into the sweep lets the command finish, and all 28 pages are fetched again
 
-The ``invalidate`` run now takes 52,314 cycles (25,478 in release 1.1), so its cycle limit is 90,000, and ``resets`` takes 40,046 (26,443). All twelve runs pass on the patched RTL in 8.6 s together. Applied to the release 1.1 RTL, the patched testbench fails every run on the ``CONFIG`` check, and the ``invalidate`` and ``resets`` runs also fail in the new steps ("invalidate all (INV_ENDPOINT 00000099) answered SLVERR", then read counts such as "made 0 reads ... expected 2 as the first of its region"). These figures are from runs of ``tests/run_bench.sh`` on the patched copy, not from sign-off.
+With these steps the ``invalidate`` run takes 52,314 cycles (25,478 in release 1.1), so its cycle limit is 90,000, and ``resets`` takes 40,046 (26,443). Run on the RTL of release 1.1, this testbench fails every run on the ``CONFIG`` check, and the ``invalidate`` and ``resets`` runs also fail in the new steps ("invalidate all (INV_ENDPOINT 00000099) answered SLVERR", then read counts such as "made 0 reads ... expected 2 as the first of its region").
 
-Each of these changes to a copy of the patched RTL, made by hand one at a time, failed at least one run: ``match_all`` stuck at 0 or at 1, the OR gate left out of the context marks, of the way clears, of the walk-cache read block or of the walk-cache fill block, the port accepting any word with bit 2 (with and without the RTL's own assertion), and ``CONFIG[20]`` read as 0. Stuck at 1 is caught because an invalidation by endpoint or by page must leave the other endpoints' translations in the translation cache (see Decisions).
+Each of these changes to a copy of the RTL, made by hand one at a time, failed at least one run: ``match_all`` stuck at 0 or at 1, the OR gate left out of the context marks, of the way clears, of the walk-cache read block or of the walk-cache fill block, the port accepting any word with bit 2 (with and without the RTL's own assertion), and ``CONFIG[20]`` read as 0. Stuck at 1 is caught because an invalidation by endpoint or by page must leave the other endpoints' translations in the translation cache (see Decisions).
 
 Decisions
 ---------

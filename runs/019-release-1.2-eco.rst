@@ -68,7 +68,7 @@ Four methods were tried. The first three each left faults that the fourth mends.
 
 Attempts 2 and 3 first ran with a fault of their own: the wire iterator hands back one shape object that it reuses, so a list of its shapes held the last shape many times. With that fixed, 84 held nets were found to cross a new cell on M1, V1 or M2 (3 before the fix), and these are freed and routed with the changed nets. The router also keeps the pin access of the first routing, which names access points that the held nets no longer reach (DRT-0300), so ``route.tcl`` clears it. Last, the new nets were first named like the new cells, and the SPEF reader then took a node of net ``eco_context4_mark`` for a pin of the cell of that name. They are now named ``eco_net_*``.
 
-218 nets were routed again: 115 whose pins changed, 84 held nets that crossed a new cell and 19 beside a round-1 marker. Sign-off counts 215 nets as rerouted (three came out as they were). Their list, with the reason and the layers of their old and new wires, is ``build/eco/inv_all/eco_routed_nets.txt``, committed from run 020 as ``runs/020-routed-nets.txt``. M7 and V6 are frozen. Three of the routed nets had or have a segment there (``_06483_``, ``_15076_``, ``net6549``) and are listed under the frozen table's exceptions.
+218 nets were routed again: 115 whose pins changed, 84 held nets that crossed a new cell and 19 beside a round-1 marker. Sign-off counts 215 nets as rerouted (three came out as they were). Their list, with the reason and the layers of their old and new wires, is ``build/eco/inv_all/eco_routed_nets.txt``, committed from run 020 as ``runs/020-routed-nets.txt``. M7 and V6 are frozen. Three of the routed nets had or have a segment there (``_08466_``, ``_15076_``, ``net6549``) and are listed under the frozen table's exceptions. An earlier version of this record named ``_06483_`` here in error, and that net has no wire on M7 or V6.
 
 Timing before and after
 -----------------------
