@@ -12,6 +12,7 @@ include flow/flow.mk
 -include flow/views.mk
 -include protocol/model.mk
 -include tests/scan/scan.mk
+-include tests/power/power.mk
 
 help:
 	@echo "make ci          checks that run on every landing"

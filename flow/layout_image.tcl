@@ -11,6 +11,10 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
+# Mark the spare cells
+set spares [select -type Inst -name spare_* -highlight 1]
+puts "flow: marked $spares spare cells"
+
 # Save the die at 0.25 um a pixel
 set block [ord::get_db_block]
 set die [$block getDieArea]
