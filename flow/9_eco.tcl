@@ -111,9 +111,13 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # with 10 ps. Hold is repaired with 8 ps: in run 012 the reroute took up to
 # 4 ps from the 5 ps margin, and sign-off timed the worst port path 2 ps
 # below this stage's extraction.
+# Setup is repaired by sizing and flavour swaps only. A clone or a buffer
+# comes with a new net, which has no parasitics until the next extraction:
+# in the first build of release 2.0 a clone placed 48 um from its driver
+# looked 10 ps clear here and missed by 33.5 ps once routed.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 8
-repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5
+repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5 -skip_gate_cloning -skip_buffering
 
 # Legalize the new and resized cells only
 foreach inst [$block getInsts] {
