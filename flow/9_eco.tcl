@@ -107,17 +107,18 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # Sign-off found five data pins 1% over the 320 ps slew limit of the slow
 # corner on the extracted final database, so slew is repaired with a margin.
 # The detailed route that follows rebuilds every wire. On the database of
-# run 010 it moved setup by 5.5 ps and hold by 2.2 ps, so setup is repaired
-# with 10 ps. Hold is repaired with 8 ps: in run 012 the reroute took up to
-# 4 ps from the 5 ps margin, and sign-off timed the worst port path 2 ps
-# below this stage's extraction.
+# run 010 it moved setup by 5.5 ps and hold by 2.2 ps, and on that of the
+# second build of release 2.0 (run 022) it took 12.2 ps of setup, so setup
+# is repaired with 20 ps. Hold is repaired with 8 ps: in run 012 the reroute
+# took up to 4 ps from the 5 ps margin, and sign-off timed the worst port
+# path 2 ps below this stage's extraction.
 # Setup is repaired by sizing and flavour swaps only. A clone or a buffer
 # comes with a new net, which has no parasitics until the next extraction:
 # in the first build of release 2.0 a clone placed 48 um from its driver
 # looked 10 ps clear here and missed by 33.5 ps once routed.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 8
-repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5 -skip_gate_cloning -skip_buffering
+repair_timing -setup -setup_margin 20 -skip_last_gasp -max_passes 5 -skip_gate_cloning -skip_buffering
 
 # Legalize the new and resized cells only
 foreach inst [$block getInsts] {
@@ -196,6 +197,16 @@ check_placement -verbose
 check_macros
 global_connect
 check_supply_pins
+
+# Swap flavours on the routed paths
+# What the reroute leaves under 5 ps of setup gets faster flavours of the
+# same footprint, which keep every pin shape, so no wire changes. The
+# incremental global route only keeps the router's view in step, since
+# swapMaster reports each changed instance to it.
+read_extracted 9_eco
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -skip_last_gasp
+global_route -end_incremental
 save_stage 9_eco
 write_def $build/9_eco.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/9_eco.v
