@@ -185,6 +185,30 @@ puts "flow: 9_eco has $markers router markers"
 if {![design_is_routed]} {
   error "flow: some nets are not routed"
 }
+
+# Swap flavours on the routed paths
+# The full reroute took 12 to 28 ps of setup from the repair's view in
+# runs 022 and 023. What it leaves under 5 ps gets faster flavours of the
+# same footprint, on the extracted wires. A swap drops the wires of the
+# instance's nets, so those nets are routed again, and a second round
+# takes what that reroute leaves.
+for {set round 1} {$round <= 2} {incr round} {
+  read_extracted 9_eco
+  set before [sta::worst_slack -max]
+  puts [format "flow: flavour round %d starts at setup WNS %.1f ps" $round $before]
+  if {$before >= 2.0} {
+    break
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -skip_last_gasp
+  global_route -end_incremental
+  detailed_route -droute_end_iter 30 -output_drc $reports/9_eco_drc.rpt -verbose 1
+  set markers [drt::detailed_route_num_drvs]
+  puts "flow: flavour round $round left $markers router markers"
+  if {![design_is_routed]} {
+    error "flow: some nets are not routed after flavour round $round"
+  }
+}
 set antennas [check_antennas -report_file $reports/9_eco_antennas.rpt]
 
 # Fill and write the views
@@ -197,16 +221,6 @@ check_placement -verbose
 check_macros
 global_connect
 check_supply_pins
-
-# Swap flavours on the routed paths
-# What the reroute leaves under 5 ps of setup gets faster flavours of the
-# same footprint, which keep every pin shape, so no wire changes. The
-# incremental global route only keeps the router's view in step, since
-# swapMaster reports each changed instance to it.
-read_extracted 9_eco
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -skip_last_gasp
-global_route -end_incremental
 save_stage 9_eco
 write_def $build/9_eco.def
 write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/9_eco.v
