@@ -32,3 +32,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 018-release-1.1,sign-off,16.2,0.0,6.5,0,0,9196,66672
 019-release-1.2-eco,eco sign-off,14.8,0.0,5.4,0,0,9202,66708
 020-release-1.2,sign-off,14.8,0.0,5.4,0,0,9202,66708
+021-release-2.0-working,eco,-33.5,-209.8,5.3,0,0,9554,70763
+022-release-2.0-clean-bb028b9,eco,-1.9,-5.7,4.2,0,0,9554,70762
+023-release-2.0,sign-off,-2.3,-6.3,-0.2,0,0,9554,70762

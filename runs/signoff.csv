@@ -2,18 +2,18 @@ name,figure,value
 iommu,bench_cycles,23711
 iommu,bench_hit_latency_cycles,5
 iommu,bench_hits_per_kcycle,1000
-iommu,cell_area_um2,9058.8
+iommu,cell_area_um2,9416.39
 iommu,core_area_um2,29841.2
 iommu,die_area_um2,31384.6
 iommu,excepted_endpoints,0
 iommu,exceptions,4
-iommu,hold_slack_ns,0.00647
+iommu,hold_slack_ns,-0.000159
 iommu,period_ns,1
-iommu,power_mw,67.6116
-iommu,setup_slack_ns,0.016156
-iommu,synth_cells,53772
-iommu,timed_endpoints,44114
-iommu,wire_length_um,525985
+iommu,power_mw,69.4573
+iommu,setup_slack_ns,-0.002327
+iommu,synth_cells,54653
+iommu,timed_endpoints,44118
+iommu,wire_length_um,511813
 iommu_inv_all,bench_cycles,23711
 iommu_inv_all,bench_hit_latency_cycles,5
 iommu_inv_all,bench_hits_per_kcycle,1000
