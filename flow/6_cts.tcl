@@ -27,6 +27,38 @@ foreach inst [$block getInsts] {
 }
 puts "flow: clock cell swap skipped $skipped spare cells"
 
+# Put each clock multiplexer at its clock port
+# The placer put the core_clk multiplexer at the middle of the block, so the
+# port net ran 71 um of M5 from the north edge (12.3 fF). A chip's driver
+# sees that net through its wire resistance in the flat timing, but as one
+# lumped capacitance on the hand-off model's pin, and the model's clock
+# arrival came out 5.2 to 5.8 ps from the flat one (run 023), beyond the
+# model check's tolerance. With the multiplexer at the port, the long wire
+# is driven by the multiplexer inside the block, where every model arc holds
+# it, and the tree builder starts from there.
+set core_area [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach {mux_name port_name} {u_core_clock_mux.u_mux core_clk u_cfg_clock_mux.u_mux cfg_clk} {
+  set mux [$block findInst $mux_name]
+  set bterm [$block findBTerm $port_name]
+  if {$mux eq "NULL" || $bterm eq "NULL"} {
+    error "flow: $mux_name or port $port_name not found"
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set mux_width [[$mux getMaster] getWidth]
+  set x [expr {$pin_x - $mux_width / 2}]
+  set y [expr {[$core_area yMax] - 2 * $row_height}]
+  lassign [$mux getLocation] old_x old_y
+  $mux setLocation $x $y
+  $mux setPlacementStatus PLACED
+  puts [format "flow: %s moved from (%.2f, %.2f) to (%.2f, %.2f) um, beside port %s" $mux_name \
+    [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] $port_name]
+}
+detailed_placement
+check_placement -verbose
+
 # Free the SRAM clock pins
 # The tree builder would put the macros on a tree of their own, clocked well
 # before the registers. They are hung on the register tree afterwards.

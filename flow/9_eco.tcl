@@ -186,27 +186,79 @@ if {![design_is_routed]} {
   error "flow: some nets are not routed"
 }
 
-# Swap flavours on the routed paths
+# Repair setup on the routed paths, in rounds
 # The full reroute took 12 to 28 ps of setup from the repair's view in
-# runs 022 and 023. What it leaves under 5 ps gets faster flavours of the
-# same footprint, on the extracted wires. A swap drops the wires of the
-# instance's nets, so those nets are routed again, and a second round
-# takes what that reroute leaves.
-for {set round 1} {$round <= 2} {incr round} {
+# runs 022 and 023. Each round times the extracted wires of the last route
+# and stops once setup is 2 ps clear. The first two rounds size, swap
+# flavours and buffer: in run 023 the worst path crossed a 40-load net with
+# about 80 ps of wire, which no flavour swap mends. A buffer's new net has
+# no parasitics until the next round's extraction, so the last two rounds
+# only swap flavours of the same footprint, which makes no new net. New and
+# resized cells are legalized with the kept cells locked, and every net on
+# them loses its wires and is routed again. Flavour swaps alone, two rounds
+# of them, took run 023 from -8.4 to -2.3 ps.
+set setup_rounds 4
+for {set round 1} {$round <= $setup_rounds} {incr round} {
   read_extracted 9_eco
   set before [sta::worst_slack -max]
-  puts [format "flow: flavour round %d starts at setup WNS %.1f ps" $round $before]
+  puts [format "flow: setup round %d starts at setup WNS %.1f ps, hold WNS %.1f ps" \
+    $round $before [sta::worst_slack -min]]
   if {$before >= 2.0} {
     break
   }
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set kept [$inst getName] [[$inst getMaster] getName]
+    }
+  }
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -skip_last_gasp
+  if {$round <= 2} {
+    repair_timing -setup -setup_margin 5 -skip_last_gasp -max_passes 5 -skip_gate_cloning
+  } else {
+    repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -skip_last_gasp
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $kept [$inst getName]] && [dict get $kept [$inst getName]] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $kept [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  set round_nets {}
+  set round_cells 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $kept [$inst getName]] && [dict get $kept [$inst getName]] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[is_spare [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    incr round_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set round_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $round_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "flow: setup round $round changed or added $round_cells cells on [dict size $round_nets] nets"
   global_route -end_incremental
   detailed_route -droute_end_iter 30 -output_drc $reports/9_eco_drc.rpt -verbose 1
   set markers [drt::detailed_route_num_drvs]
-  puts "flow: flavour round $round left $markers router markers"
+  puts "flow: setup round $round left $markers router markers"
   if {![design_is_routed]} {
-    error "flow: some nets are not routed after flavour round $round"
+    error "flow: some nets are not routed after setup round $round"
   }
 }
 set antennas [check_antennas -report_file $reports/9_eco_antennas.rpt]
