@@ -27,37 +27,38 @@ foreach inst [$block getInsts] {
 }
 puts "flow: clock cell swap skipped $skipped spare cells"
 
-# Put each clock multiplexer at its clock port
-# The placer put the core_clk multiplexer at the middle of the block, so the
-# port net ran 71 um of M5 from the north edge (12.3 fF). A chip's driver
-# sees that net through its wire resistance in the flat timing, but as one
-# lumped capacitance on the hand-off model's pin, and the model's clock
-# arrival came out 5.2 to 5.8 ps from the flat one (run 023), beyond the
-# model check's tolerance. With the multiplexer at the port, the long wire
-# is driven by the multiplexer inside the block, where every model arc holds
-# it, and the tree builder starts from there.
-set core_area [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach {mux_name port_name} {u_core_clock_mux.u_mux core_clk u_cfg_clock_mux.u_mux cfg_clk} {
+# Keep each clock multiplexer at its clock port
+# The placer puts the multiplexers beside their ports on the north edge, and
+# the tree builder then moves the core_clk one to the middle of its sinks.
+# Its port net then ran 71 um of M5 (12.3 fF). A chip's driver sees that
+# net through its wire resistance in the flat timing, but as one lumped
+# capacitance on the hand-off model's pin, and the model's clock arrival
+# came out 5.2 to 5.8 ps from the flat one (run 023), beyond the model
+# check's tolerance. Each multiplexer is put back where the placer left it
+# once the tree is built, so that the long wire is driven inside the block,
+# where every model arc holds it; the next legalization settles it.
+set clock_muxes {}
+foreach mux_name {u_core_clock_mux.u_mux u_cfg_clock_mux.u_mux} {
   set mux [$block findInst $mux_name]
-  set bterm [$block findBTerm $port_name]
-  if {$mux eq "NULL" || $bterm eq "NULL"} {
-    error "flow: $mux_name or port $port_name not found"
+  if {$mux eq "NULL"} {
+    error "flow: $mux_name not found"
   }
-  set pin_box [$bterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set mux_width [[$mux getMaster] getWidth]
-  set x [expr {$pin_x - $mux_width / 2}]
-  set y [expr {[$core_area yMax] - 2 * $row_height}]
-  lassign [$mux getLocation] old_x old_y
-  $mux setLocation $x $y
-  $mux setPlacementStatus PLACED
-  puts [format "flow: %s moved from (%.2f, %.2f) to (%.2f, %.2f) um, beside port %s" $mux_name \
-    [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] [expr {$x / double($dbu)}] \
-    [expr {$y / double($dbu)}] $port_name]
+  dict set clock_muxes $mux_name [$mux getLocation]
 }
-detailed_placement
-check_placement -verbose
+proc restore_clock_muxes {block clock_muxes dbu} {
+  dict for {mux_name location} $clock_muxes {
+    set mux [$block findInst $mux_name]
+    lassign [$mux getLocation] x y
+    lassign $location old_x old_y
+    if {$x != $old_x || $y != $old_y} {
+      $mux setLocation $old_x $old_y
+      $mux setPlacementStatus PLACED
+      puts [format "flow: %s put back from (%.2f, %.2f) to (%.2f, %.2f) um" $mux_name \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}]]
+    }
+  }
+}
 
 # Free the SRAM clock pins
 # The tree builder would put the macros on a tree of their own, clocked well
@@ -86,6 +87,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 30 \
   -dont_use_dummy_load \
   -apply_ndr none
+restore_clock_muxes $block $clock_muxes $dbu
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree 6_cts_built
