@@ -601,7 +601,7 @@ foreach kind {gate flop} {
 estimate_parasitics -placement
 report_clock_tree 6_cts_late
 repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 check_placement -verbose
 global_connect

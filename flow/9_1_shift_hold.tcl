@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 # from shift-mode hold while it repairs func-mode setup and reroutes: at a
 # margin of 5 ps, sign-off found s_axil_awvalid 0.16 ps short of hold at the
 # fast corner after the ECO (run 023).
-repair_timing -hold -hold_margin 8
+repair_hold 8
 puts [format "flow: shift mode after repair: hold WNS %.1f ps, TNS %.1f ps; setup WNS %.1f ps" \
   [sta::worst_slack -min] [sta::total_negative_slack -min] [sta::worst_slack -max]]
 

@@ -117,7 +117,7 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # in the first build of release 2.0 a clone placed 48 um from its driver
 # looked 10 ps clear here and missed by 33.5 ps once routed.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 8
+repair_hold 8
 repair_timing -setup -setup_margin 20 -skip_last_gasp -max_passes 5 -skip_gate_cloning -skip_buffering
 
 # Legalize the new and resized cells only
