@@ -198,12 +198,14 @@ if {![design_is_routed]} {
 # them loses its wires and is routed again. Flavour swaps alone, two rounds
 # of them, took run 023 from -8.4 to -2.3 ps.
 set setup_rounds 4
+set extracted_last 0
 for {set round 1} {$round <= $setup_rounds} {incr round} {
   read_extracted 9_eco
   set before [sta::worst_slack -max]
   puts [format "flow: setup round %d starts at setup WNS %.1f ps, hold WNS %.1f ps" \
     $round $before [sta::worst_slack -min]]
   if {$before >= 2.0} {
+    set extracted_last 1
     break
   }
   set kept {}
@@ -259,6 +261,20 @@ for {set round 1} {$round <= $setup_rounds} {incr round} {
   puts "flow: setup round $round left $markers router markers"
   if {![design_is_routed]} {
     error "flow: some nets are not routed after setup round $round"
+  }
+}
+# Route again after the last extraction
+# Extraction rewrites every wire of the database in place without the
+# router's patches. When the last round only timed the routed database, its
+# extraction came after the last route, and the database saved from it held
+# 17,482 V1 enclosure markers and 12 wires missing from the GDS at sign-off
+# (run 024). The router reads those wires back and mends them.
+if {$extracted_last} {
+  detailed_route -droute_end_iter 30 -output_drc $reports/9_eco_drc.rpt -verbose 1
+  set markers [drt::detailed_route_num_drvs]
+  puts "flow: the route after the last extraction left $markers router markers"
+  if {![design_is_routed]} {
+    error "flow: some nets are not routed after the last extraction"
   }
 }
 set antennas [check_antennas -report_file $reports/9_eco_antennas.rpt]
