@@ -346,10 +346,10 @@ Tolerance
 
 The tolerance is 5 ps, 0.5% of the ``core_clk`` period, on each slack and in either direction. It has to cover what a Liberty model of the block cannot hold, and nothing more:
 
-* The port net is one lumped capacitance on the pin. The driver in the top sees the whole net at once, while in the flat timing the net's wire resistance hides part of it from the driver. The clock arrival at the block moves by the difference in the driver's delay, and every port of that clock moves with it, setup one way and hold the other. The longest port net is ``core_clk``'s, 10.3 fF, mostly the wire from the north edge to the clock multiplexer; into it a ``BUFx2`` is about 3.3 ps slower lumped than in the flat timing at the typical corner, and a ``BUFx4`` about 2.6 ps.
+* The port net is one lumped capacitance on the pin. The driver in the top sees the whole net at once, while in the flat timing the net's wire resistance hides part of it from the driver. The clock arrival at the block moves by the difference in the driver's delay, and every port of that clock moves with it, setup one way and hold the other. With the ``core_clk`` multiplexer at the middle of the block, its port net was the longest, 10.3 fF in release 1.1, where a ``BUFx2`` was about 3.3 ps slower lumped than in the flat timing at the typical corner, and 12.3 fF in run 023, where every ``core_clk`` port came out 5.2 to 5.8 ps off and the check failed. The clock stage has since kept both multiplexers beside their ports on the north edge (Flow notes, clock tree stage), and the widest difference of run 024 in func mode was 1.14 ps (input hold, slow corner).
 * The tables are interpolated linearly between grid points (clock transition 10, 25, 50 and 100 ps; data transition 5 to 320 ps; load 1 to 64 fF, each a factor of two), and the characterization drives each pin with an ideal ramp where the check's driver gives a cell's waveform. The shift mode, whose clock net is short, shows these alone: at most 2.1 ps (hold of ``s_axil_awaddr[7]`` at the slow corner).
 
-The two do not add on the same slack beyond what was measured: the worst difference in the six modes and corners was 3.59 ps (setup of ``rsp_tag[7]``, func mode, typical corner, ``BUFx2`` case, release 1.1 views). 5 ps leaves 1.4 ps above it. The errors the check exists to catch are larger: a model that counts the SDC's driver into its arcs again gave 23 to 33 ps on the clock ports and 2 to 13 ps on the data ports (release 1.0 models), an output hold taken at the late delay gives the spread between late and early clock-to-output delay, 15.6 to 28.2 ps (release 1.0 models), and a lost arc is caught as missing whatever its size. A driver counted twice on a short data net (about 2 ps) would pass; the clock ports, whose driver is counted into every arc of their clock, would not.
+The two do not add on the same slack beyond what was measured: the worst difference in the six modes and corners was 3.59 ps (setup of ``rsp_tag[7]``, func mode, typical corner, ``BUFx2`` case, release 1.1 views). 5 ps leaves 1.4 ps above it. The 5.2 to 5.8 ps of run 023 came from a port net that had grown, a cause in the layout, which was mended there rather than in the tolerance. The errors the check exists to catch are larger: a model that counts the SDC's driver into its arcs again gave 23 to 33 ps on the clock ports and 2 to 13 ps on the data ports (release 1.0 models), an output hold taken at the late delay gives the spread between late and early clock-to-output delay, 15.6 to 28.2 ps (release 1.0 models), and a lost arc is caught as missing whatever its size. A driver counted twice on a short data net (about 2 ps) would pass; the clock ports, whose driver is counted into every arc of their clock, would not.
 
 Failing inputs
 ~~~~~~~~~~~~~~
