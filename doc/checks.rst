@@ -136,7 +136,7 @@ Scan shift simulation
 
 The testbench holds ``core_clk`` and ``cfg_clk`` at 0, sets ``test_mode`` and ``scan_en`` to 1 and runs ``scan_clk`` at 10 ns. Each chain gets a pseudo-random bit stream of its own, so that a link crossed into another chain cannot match. The stream runs for 2B + 64 cycles, where B is twice the longest traced chain plus 64 (2,968 cycles for chains of 694). The testbench records every ``scan_out`` bit, finds the length and polarity at which each output repeats its input, and compares every bit that came out. A chain passes when all its bits match and its length and polarity equal those of the walk.
 
-The script prints the walk and the result for each chain and ends with ``scan: PASS`` or ``scan: FAIL``. It exits with 1 if a chain fails in simulation, if the walk finds a chain that stops, forks, ends on another port or mixes ``core_clk`` and ``cfg_clk`` flip-flops, or if a scan flip-flop is on no chain. It also exits with 1 when a step cannot run, for example when the database, a cell model or a test port is missing.
+The script prints the walk and the result for each chain and ends with ``scan: PASS`` or ``scan: FAIL``. It exits with 1 if a chain fails in simulation, if the walk finds a chain that stops, forks, ends on another port or mixes ``core_clk`` and ``cfg_clk`` flip-flops, or if a scan flip-flop is on no chain. The spare flip-flops belong to no chain: a database that holds ``spare_`` cells must come with the flow's spare list (``spares.txt`` beside the database, or ``SCAN_SPARES``), the flip-flops named in it are left out of the count and printed on a line of their own (``96 listed spare flops skipped``), and a listed spare flip-flop that a walk reaches fails the run. A missing list, or a listed spare flip-flop missing from the database, fails it too. It also exits with 1 when a step cannot run, for example when the database, a cell model or a test port is missing.
 
 The placed database of the current flow (``make scan-sim DB=build/flow/5_place.odb``) passed in 78 s, of which the Verilator build took 75 s and the shift 0.2 s. The run needed about 1 GB.
 
@@ -213,6 +213,9 @@ Each check was seen to fail once on a copy of the placed database that was edite
    * - scan-sim
      - A ``core_clk`` flip-flop of chain 14 and a ``cfg_clk`` flip-flop of chain 15 exchanged in place
      - Both chains are clocked by ``cfg_clk`` and ``core_clk``. The shift itself passes, because ``scan_clk`` clocks both domains.
+   * - scan-sim
+     - The final database of run 024 with a spare list that leaves out ``spare_g017_flop`` (``SCAN_SPARES``)
+     - ``1 of 10510 scan flops are on no chain`` and ``95 listed spare flops skipped``, then ``scan: FAIL``. With the flow's list the same database passed, with ``96 listed spare flops skipped``. Before the spare list was read here, ``make signoff`` of run 023 ended on ``96 of 10605 scan flops are on no chain``, which its record did not list.
    * - check-cells size
      - 8,000 placed and one unplaced inverter added
      - 61,784 placed standard cells, over 61,600, and one cell not placed

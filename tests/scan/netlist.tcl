@@ -90,12 +90,52 @@ proc clock_ports {net} {
   return $ports
 }
 
+# Read the spare list
+# The spare flip-flops belong to no chain. A database with spare_ cells must
+# come with the flow's spare list (spares.txt beside it, or SCAN_SPARES),
+# and only the flip-flops named in it are left out of the chain count.
+set spare_path [expr {[info exists ::env(SCAN_SPARES)] ? $::env(SCAN_SPARES) : [file join [file dirname $database] spares.txt]}]
+set has_spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set has_spares 1
+    break
+  }
+}
+set spare_flops {}
+if {$has_spares} {
+  if {![file readable $spare_path]} {
+    puts "scan: FAIL, the database holds spare cells but there is no spare list at $spare_path"
+    exit 1
+  }
+  set stream [open $spare_path]
+  foreach line [split [read $stream] \n] {
+    if {[string trim $line] eq "" || [string match #* [string trim $line]]} {
+      continue
+    }
+    lassign $line name master
+    if {[string match SDF* $master]} {
+      dict set spare_flops $name 1
+    }
+  }
+  close $stream
+}
+
 # Walk every chain from scan_in to scan_out
 set flop_count 0
+set spares_skipped 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr flop_count
+    if {[dict exists $spare_flops [$inst getName]]} {
+      incr spares_skipped
+    } else {
+      incr flop_count
+    }
   }
+}
+if {$spares_skipped != [dict size $spare_flops]} {
+  puts "scan: FAIL, [dict size $spare_flops] spare flops are listed in $spare_path and $spares_skipped of them are in the database"
+  exit 1
 }
 set chained {}
 set table [open $work/chains.tsv w]
@@ -158,8 +198,16 @@ for {set index 0} {$index < $chain_count} {incr index} {
 close $table
 
 # Count the flops on no chain
-set unchained [expr {$flop_count - [dict size $chained]}]
-puts "scan: $flop_count scan flops, $unchained on no chain"
+# A listed spare flop that a walk reached would be on a chain, and is
+# counted as a fault as well.
+set spares_chained 0
+dict for {name index} $chained {
+  if {[dict exists $spare_flops $name]} {
+    incr spares_chained
+  }
+}
+set unchained [expr {$flop_count - ([dict size $chained] - $spares_chained)}]
+puts "scan: $flop_count scan flops, $unchained on no chain, $spares_skipped listed spare flops skipped, $spares_chained of them on a chain"
 set summary [open $work/flops.txt w]
-puts $summary "$flop_count $unchained"
+puts $summary "$flop_count $unchained $spares_skipped $spares_chained"
 close $summary

@@ -133,9 +133,18 @@ if [ -n "$faults" ]; then
   echo "$faults" | sed 's/^/scan: database: /'
   failed=1
 fi
-read -r flop_count unchained < "$work/flops.txt"
+read -r flop_count unchained spares_skipped spares_chained < "$work/flops.txt"
+if [ -z "${spares_chained:-}" ]; then
+  echo "scan: FAIL, $work/flops.txt is incomplete"
+  exit 1
+fi
 if [ "$unchained" -ne 0 ]; then
   echo "scan: database: $unchained of $flop_count scan flops are on no chain"
+  failed=1
+fi
+echo "scan: database: $spares_skipped listed spare flops skipped"
+if [ "$spares_chained" -ne 0 ]; then
+  echo "scan: database: $spares_chained listed spare flops are on a chain"
   failed=1
 fi
 echo "scan: $database, $flop_count scan flops, $(( $(date +%s) - start )) s"
