@@ -31,7 +31,7 @@ The ECO stage rebuilds every wire from the guides, and its repair sees the wires
 Results
 -------
 
-The sign-off run of that ``make signoff`` ended ``SIGNOFF FAIL iommu (not signed off): 28 passed; failed: faults; open: slack; not applicable: frozen, antenna, levels, record``. Both fault entries fail because ``make check-model`` fails on a clean copy (below). The project's checks on the final database: floorplan 9 of 9, cells 3 of 3, spares 11 of 11 (96 groups, 1,824 cells, 384 ties, 0 moved), scan shift 16 of 16, and the model check failed in func mode.
+The sign-off run of that ``make signoff`` ended ``SIGNOFF FAIL iommu (not signed off): 28 passed; failed: faults; open: slack; not applicable: frozen, antenna, levels, record``. Both fault entries fail because ``make check-model`` fails on a clean copy (below). The project's checks on the final database: floorplan 9 of 9, cells 3 of 3, spares 11 of 11 (96 groups, 1,824 cells, 384 ties, 0 moved), scan shift 16 of 16 chains, and the model check failed in func mode. The scan simulation as a whole failed as well, which this record first left out: it counted the 96 spare flip-flops as ``96 of 10605 scan flops are on no chain``. Run 024 found it, and the simulation now reads the spare list (Project checks, Scan shift simulation).
 
 .. list-table:: Release 2.0 against releases 1.1 and 1.2 (sign-off figures)
    :header-rows: 1
