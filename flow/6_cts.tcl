@@ -554,66 +554,16 @@ proc late_candidates {margin kinds} {
   return $needs
 }
 
-# Keep port registers near their clock's mean
-# Sign-off holds every register with a port path within 50 ps of the mean
-# arrival of its clock's port registers (port skew). Run 024 clocked
-# u_cfg.u_core.acknowledge_toggle two stages late, and sign-off found it
-# 61 ps after that mean. A port register, or a gate that clocks one, gets
-# late stages only while its slow-corner arrival stays within 30 ps of the
-# mean, which leaves 20 ps for the routed tree.
-set port_skew_room 30.0
-set port_cells [port_registers]
-proc port_means {port_cells} {
-  set arrivals {}
-  dict for {cell flag} $port_cells {
-    set pin [get_pins -quiet $cell/CLK]
-    if {$pin eq ""} {
-      continue
-    }
-    foreach clock [get_property $pin clocks] {
-      dict lappend arrivals [get_name $clock] [get_property $pin arrival_max_rise]
-    }
-  }
-  set means {}
-  dict for {clock values} $arrivals {
-    dict set means $clock [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-  }
-  return $means
-}
-proc port_room {cells port_cells means limit} {
-  set room 1e9
-  foreach cell $cells {
-    if {![dict exists $port_cells $cell]} {
-      continue
-    }
-    set pin [get_pins -quiet $cell/CLK]
-    if {$pin eq ""} {
-      continue
-    }
-    foreach clock [get_property $pin clocks] {
-      if {[dict exists $means [get_name $clock]]} {
-        set offset [expr {[get_property $pin arrival_max_rise] - [dict get $means [get_name $clock]]}]
-        set room [expr {min($room, $limit - $offset)}]
-      }
-    }
-  }
-  return $room
-}
-set port_limited 0
-
 foreach kind {gate flop} {
   estimate_parasitics -placement
   set needs [late_candidates $late_margin $kind]
-  set means [port_means $port_cells]
   set delayed 0
   dict for {name need} $needs {
     set inst [sta::sta_to_db_inst [get_cells $name]]
     if {$kind eq "gate"} {
-      set flops [lmap pin [sinks_below $inst] {get_full_name [get_cells -of_objects $pin]}]
-      set outputs [lmap flop $flops {get_pins $flop/QN}]
+      set outputs [lmap pin [sinks_below $inst] {get_pins [get_full_name [get_cells -of_objects $pin]]/QN}]
       set clock_pin [$inst findITerm CLK]
     } else {
-      set flops [list $name]
       set outputs [list [get_pins $name/QN]]
       set clock_pin [$inst findITerm CLK]
     }
@@ -622,22 +572,11 @@ foreach kind {gate flop} {
       set output_slack [expr {min($output_slack, [get_property $pin slack_max])}]
     }
     set delay [expr {min($need, $output_slack - $late_margin, 60.0)}]
-    set room [port_room $flops $port_cells $means $port_skew_room]
-    if {$room < $delay} {
-      # Whole stages within the room, never rounded up
-      set stages [expr {max(0, int(floor($room / $late_stage)))}]
-      puts [format "flow: %s %s is held to %d late buffers by its port registers (%.1f ps of room, %.1f ps wanted)" \
-        $kind $name $stages $room $delay]
-      incr port_limited
-      if {$stages == 0} {
-        continue
-      }
-    } elseif {$delay < 0.5 * $late_stage} {
+    if {$delay < 0.5 * $late_stage} {
       puts [format "flow: %s needs %.1f ps, its outputs have %.1f ps" $name $need $output_slack]
       continue
-    } else {
-      set stages [expr {max(1, int(round($delay / $late_stage)))}]
     }
+    set stages [expr {max(1, int(round($delay / $late_stage)))}]
     lassign [$clock_pin getAvgXY] found x y
     set net [$clock_pin getNet]
     $clock_pin disconnect
@@ -659,11 +598,10 @@ foreach kind {gate flop} {
   }
   puts "flow: $delayed of [dict size $needs] failing ${kind}s clocked late"
 }
-puts "flow: $port_limited late clocks held back by the port skew room of $port_skew_room ps"
 estimate_parasitics -placement
 report_clock_tree 6_cts_late
 repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5
-repair_hold 5
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 global_connect

@@ -43,7 +43,7 @@ report_routed_stage 7_1_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -skip_last_gasp -max_passes 5
-repair_hold 5
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_1_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/backend_clock.tcl
+source [file dirname [info script]]/backend_hold.tcl
 source [file dirname [info script]]/backend_report.tcl
 load_stage 9_1_shift_hold
 set block [ord::get_db_block]

@@ -55,12 +55,13 @@ $(FLOW_BUILD)/8_final.odb: $(FLOW_STAMPS)/8_finish
 # Shift-mode hold comes first, in a session of its own with the shift
 # constraints, and the ECO stage routes its buffers with its own.
 $(eval $(call flow_stamp,9_1_shift_hold,$(call flow_stage_inputs,8_final,9_1_shift_hold) \
-  constraints/iommu_shift.sdc $(BACKEND_HELPERS)))
+  constraints/iommu_shift.sdc $(BACKEND_HELPERS) flow/backend_hold.tcl))
 $(FLOW_BUILD)/9_1_shift_hold.odb: $(FLOW_STAMPS)/9_1_shift_hold
 	$(call flow_openroad,9_1_shift_hold)
 	$(call flow_spare_check,9_1_shift_hold,--firm $(FLOW_BUILD)/spares_firm.txt)
 
-$(eval $(call flow_stamp,9_eco,$(call flow_stage_inputs,9_1_shift_hold,9_eco) $(BACKEND_HELPERS) flow/backend_typical.tcl))
+$(eval $(call flow_stamp,9_eco,$(call flow_stage_inputs,9_1_shift_hold,9_eco) $(BACKEND_HELPERS) flow/backend_hold.tcl \
+  flow/backend_typical.tcl))
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_STAMPS)/9_eco
 	$(call flow_openroad,9_eco)
 	$(call flow_spare_check,9_eco,--firm $(FLOW_BUILD)/spares_firm.txt)

@@ -272,28 +272,3 @@ proc balance_clock_groups {groups clock_of tolerance rounds slew_limit} {
     }
   }
 }
-
-# Repair hold with the kit's delay cells
-# The stages keep cells weaker than x1 out of repair (common.tcl), which
-# also bars the HB delay cells, so every hold repair built its delays from
-# BUFx2 buffers: 2,631 at the clock stage and 1,013 in the shift-mode stage
-# of run 024, and the block came out 10.9% over its planned size. The
-# delay cells are freed for the hold repair alone and barred again after it,
-# so that no setup or slew repair picks them.
-proc repair_hold {margin} {
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  if {[llength $delay_cells] == 0} {
-    error "flow: the libraries hold no HB delay cells"
-  }
-  unset_dont_use $delay_cells
-  set before [llength [[ord::get_db_block] getInsts]]
-  repair_timing -hold -hold_margin $margin
-  set_dont_use $delay_cells
-  set delays 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match HB*xp67_ASAP7_75t_* [[$inst getMaster] getName]]} {
-      incr delays
-    }
-  }
-  puts "flow: hold repair at $margin ps added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells, $delays delay cells in the block"
-}
