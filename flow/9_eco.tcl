@@ -110,15 +110,17 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # The detailed route that follows rebuilds every wire. On the database of
 # run 010 it moved setup by 5.5 ps and hold by 2.2 ps, and on that of the
 # second build of release 2.0 (run 022) it took 12.2 ps of setup, so setup
-# is repaired with 20 ps. Hold is repaired with 8 ps: in run 012 the reroute
-# took up to 4 ps from the 5 ps margin, and sign-off timed the worst port
-# path 2 ps below this stage's extraction.
+# is repaired with 20 ps. Hold is repaired with 6 ps: in run 012 the reroute
+# took up to 4 ps from a 5 ps margin, and sign-off timed the worst port
+# path 2 ps below this stage's extraction; in run 024 it took 3.5 ps from
+# 8 ps (sign-off +4.49 ps at the fast corner). On the shift-mode stage's
+# database of run 024, 8 ps took 625 cells and 6 ps took 36.
 # Setup is repaired by sizing and flavour swaps only. A clone or a buffer
 # comes with a new net, which has no parasitics until the next extraction:
 # in the first build of release 2.0 a clone placed 48 um from its driver
 # looked 10 ps clear here and missed by 33.5 ps once routed.
 repair_design -slew_margin 10 -cap_margin 10
-repair_hold 8
+repair_hold 6
 repair_timing -setup -setup_margin 20 -skip_last_gasp -max_passes 5 -skip_gate_cloning -skip_buffering
 
 # Legalize the new and resized cells only
