@@ -177,12 +177,12 @@ The plan of release 2.0 (invalidate all folded into the RTL, and spare cells in 
      - Flow loops and project checks that pick cells by master take the spares for working cells. The clock stage swaps the flavour of every clock gate, the dont_touch spare gate included, and its clock-root trace finds a tie cell at the spare gate's clock pin. The scan stage counts the spare flop as a scan flop behind neither clock, and the cell and floorplan checks find it on no scan chain.
      - serious
      - Every such loop and check skips exactly the listed spares, prints how many it skipped and still fails on any other cell. A spare check (``checks/check_spares.py``) holds every database from the scan stage on to the spare lists.
-     - the clock stage and the project checks in the build of release 2.0 (run 023), and the spare check seen failing on a database with a spare moved and a spare input rewired
+     - the clock stage and the project checks in the builds of release 2.0 (runs 023 and 028; the scan simulation skips the spare flops since run 024, where it had counted them), and the spare check seen failing on a database with a spare moved and a spare input rewired
    * - R19
      - The closure stage gives every tie load a tie cell of its own, which was added for a TIELO with 198 loads (run 016). On the spare tie nets it disconnects the inputs of dont_touch spares from their own tie cells.
      - serious
      - Spare tie cells are dont_touch from creation, so the closure stage's tie split leaves them and their nets as they are. A spare tie cell drives at most 10 inputs of its own group, two short of the spare check's limit of 12.
-     - the closure stage (``flow/9_eco.tcl``) in the build of release 2.0 (run 023), sign-off's slew and fanout checks, and the spare check's tie-net test, which counts the loads of each tie cell in its group
+     - the closure stage (``flow/9_eco.tcl``) in the builds of release 2.0 (runs 023 and 028), sign-off's slew and fanout checks, and the spare check's tie-net test, which counts the loads of each tie cell in its group
    * - R20
      - dont_touch keeps a spare from being resized or removed but not from being moved. Legalization in the clock, routing and closure stages shifts spares aside for new buffers, so the spare lists no longer give their places.
      - serious
@@ -192,4 +192,4 @@ The plan of release 2.0 (invalidate all folded into the RTL, and spare cells in 
      - The spares use up the cell check's margin. The 61,952 standard cells of run 016 and 1,824 spares make 63,776 against the limit of 63,800 (58,000 planned and 10%), so a few more closure buffers fail the check.
      - serious
      - The cell check counts the block without spares against the planned size and the spares against their list, and reports both. The spares count in the SLVT share, which is also reported without them. The planned size of release 2.0 follows its larger synthesized netlist (Autunite-IOMMU specification, Size).
-     - the cell check in the build of release 2.0 (run 023), with both counts in the run record and the README
+     - the cell check in the builds of release 2.0 (runs 023 and 028), with both counts in the run record and the README

@@ -450,7 +450,7 @@ Insertion delay from the clock-tree arcs, at a 25 ps transition at the clock pin
 
 The early figure is the earliest arrival of any register of the clock, the late figure the latest, so the span includes the registers that the clock stage clocks late on purpose. These arcs are measured at the pin, without a driver; the release 1.0 models held the SDC's ``BUFx2`` delay in them as well (about 33 ps on ``core_clk`` and 23 ps on ``cfg_clk`` at typical).
 
-``make check-model`` compares every port's setup and hold slack, for a rising and a falling transition, between the model pair and the flat timing of the netlist and the extraction under the resolved SDCs, at the three corners in both modes, once with the SDC's ``BUFx2`` drivers and 10 fF loads and once with ``BUFx4`` drivers and 4 fF loads on both sides. The tolerance is 5 ps (checks documentation, Timing-model check). The worst difference was 3.59 ps, on the setup of ``rsp_tag[7]`` in func mode at the typical corner with the ``BUFx2`` drivers (``make check-model`` of runs 017 and 018, and the same on the run 016 database before it); the shift mode stayed within 2.1 ps. A Liberty pin holds its port net as one lumped capacitance, so your driver sees the whole net at once, where in the flat timing the net's resistance hides part of it. On the ``core_clk`` port net (10.3 fF, mostly wire) a ``BUFx2`` is about 3.3 ps slower into the lumped load, so the model clocks the block that much later: input setup and output hold of the ``core_clk`` ports are up to 3.3 ps optimistic and input hold and output setup as much pessimistic. A stronger clock driver shrinks the gap (2.9 ps with ``BUFx4``). Keep that margin at chip level or time the ports flat.
+``make check-model`` compares every port's setup and hold slack, for a rising and a falling transition, between the model pair and the flat timing of the netlist and the extraction under the resolved SDCs, at the three corners in both modes, once with the SDC's ``BUFx2`` drivers and 10 fF loads and once with ``BUFx4`` drivers and 4 fF loads on both sides. The tolerance is 5 ps (checks documentation, Timing-model check). The worst difference was 3.59 ps, on the setup of ``rsp_tag[7]`` in func mode at the typical corner with the ``BUFx2`` drivers (``make check-model`` of runs 017 and 018, and the same on the run 016 database before it); the shift mode stayed within 2.1 ps. A Liberty pin holds its port net as one lumped capacitance, so your driver sees the whole net at once, where in the flat timing the net's resistance hides part of it. On the ``core_clk`` port net (10.3 fF, mostly wire) a ``BUFx2`` is about 3.3 ps slower into the lumped load, so the model clocks the block that much later: input setup and output hold of the ``core_clk`` ports are up to 3.3 ps optimistic and input hold and output setup as much pessimistic. A stronger clock driver shrinks the gap (2.9 ps with ``BUFx4``). Keep that margin at chip level or time the ports flat. From release 2.0 the clock multiplexers stand beside their ports on the north edge, so the ``core_clk`` port net is short and the multiplexer drives the long wire inside the block, where the model's arcs hold it; the worst difference of the release 2.0 models was 2.02 ps (input hold, func mode, slow corner, run 027's views, which the clean build of run 028 rebuilt equal).
 
 Constraints handed over
 ~~~~~~~~~~~~~~~~~~~~~~~

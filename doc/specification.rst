@@ -164,7 +164,7 @@ The first synthesis, at 24 contexts, gave 62,391 cells, well above the 48,000 pl
 
 Release 2.0 adds the spare cells (Spare cells), 96 groups of 19 cells, or 1,824 spare cells. Counted with the block, they would use up all of the 10% that the cell check allows above the planned size, because the 61,952 standard cells of run 016 and 1,824 spares make 63,776 against a limit of 63,800. The cell check therefore reports two counts. The block without its spares is held to the planned size with the 10% margin, and the spares are counted against their list (``build/flow/spares.txt``), which they must match cell for cell.
 
-Synthesis of the release 2.0 RTL, with the script and settings of release 1.1, gives 54,661 cells against 53,780, or 881 more, where the release 1.2 patch had needed 36 cells by hand, because ABC maps the changed invalidation logic and the logic around it differently. The closure then clocks 1,837 registers late against 1,041 (runs 021 and 018), since the new netlist starts placement further from timing, and the working build of release 2.0 ended with 64,218 standard cells besides its spares (run 021). The planned size of release 2.0 is therefore raised by the growth of the synthesized netlist, from 58,000 to about 59,000 instances, which gives the cell check a limit of 64,900. Held to the planned size of release 1.1, the block would be 10.7% over it.
+Synthesis of the release 2.0 RTL, with the script and settings of release 1.1, gives 54,661 cells against 53,780, or 881 more, where the release 1.2 patch had needed 36 cells by hand, because ABC maps the changed invalidation logic and the logic around it differently. The closure then clocks 1,837 registers late against 1,041 (runs 021 and 018), since the new netlist starts placement further from timing, and the working build of release 2.0 ended with 64,218 standard cells besides its spares (run 021). The planned size of release 2.0 is therefore raised by the growth of the synthesized netlist, from 58,000 to about 59,000 instances, which gives the cell check a limit of 64,900. Held to the planned size of release 1.1, the block would be 10.7% over it. The signed-off build of release 2.0 placed 64,677 standard cells besides its spares (+9.6%, run 028). On the way, keeping the clock multiplexers at their ports changed the tree enough that the clock stage placed 2,631 hold buffers against 1,239, and the block came out 10.9% over (run 024); the closing stages then repaired hold with the kit's delay cells and 6 ps margins (the flow notes).
 
 Floorplan
 ---------

@@ -35,3 +35,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 021-release-2.0-working,eco,-33.5,-209.8,5.3,0,0,9554,70763
 022-release-2.0-clean-bb028b9,eco,-1.9,-5.7,4.2,0,0,9554,70762
 023-release-2.0,sign-off,-2.3,-6.3,-0.2,0,0,9554,70762
+024-release-2.0-mux-at-port,sign-off,15.2,0.0,3.6,0,0,9621,71967
+024-release-2.0-closing-stages,sign-off,11.0,0.0,4.4,0,0,9641,71810
+025-release-2.0-trial-clock-stage,cts,-52.1,-29125.5,4.6,,,9525,69572
+027-release-2.0-eco-hold-6ps,sign-off,11.6,0.0,4.3,0,0,9581,71221
+028-release-2.0-clean-7738eec,sign-off,11.6,0.0,4.3,0,0,9581,71221
