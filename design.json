@@ -15,11 +15,11 @@
     "rtl/iommu_pick_first.sv",
     "rtl/iommu_replace.sv",
     "rtl/iommu_respond.sv",
+    "rtl/iommu_round_robin.sv",
     "rtl/iommu_sram_128x64.sv",
     "rtl/iommu_sram_256x128.sv",
     "rtl/iommu_sram_256x32.sv",
     "rtl/iommu_walk.sv",
-    "rtl/iommu_walk_arbiter.sv",
     "rtl/iommu_walk_cache.sv",
     "rtl/iommu_walk_slot.sv"
   ],

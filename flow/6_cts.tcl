@@ -305,7 +305,7 @@ proc align_cfg_tree {core_pins cfg_pins} {
         set name cfg_clock_delay_$::cfg_delay_count
         incr ::cfg_delay_count
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [$root_net getName] -location $location \
-          -buffer_name $name -net_name $name
+          -buffer_name $name -net_name ${name}_net
       } elseif {[string match cfg_clock_delay_* [$first getName]]} {
         set output [[$first findITerm Y] getNet]
         foreach iterm [$output getITerms] {

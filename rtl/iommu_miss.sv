@@ -277,21 +277,24 @@ module iommu_miss #(
   assign result_status    = context_status[result_context[INDEX_WIDTH-1:0]];
 
   // stage the next fill
+  // Freed contexts are reopened lowest first, so the staging rotates from the
+  // last staged context rather than taking the lowest candidate.
   logic                     fill_found;
   logic [MISS_CONTEXTS-1:0] fill_grant_select;
-  logic [INDEX_WIDTH-1:0]   fill_grant_index;
   logic                     stage_load;
   logic                     stage_clk;
   logic [93:0]              stage_word;
 
   assign fill_valid = |(staged_select & fill_candidate);
   assign stage_load = ~fill_valid | fill_grant;
+  assign fill_found = |fill_grant_select;
 
-  iommu_pick_first #(.WIDTH(MISS_CONTEXTS)) u_fill_pick (
+  iommu_round_robin #(.WIDTH(MISS_CONTEXTS)) u_fill_arbiter (
+    .clk     (clk),
+    .reset_n (reset_delayed_n),
     .request (fill_candidate & ~staged_select),
-    .found   (fill_found),
-    .grant   (fill_grant_select),
-    .index   (fill_grant_index)
+    .advance (stage_load),
+    .grant   (fill_grant_select)
   );
 
   always_ff @(posedge clk) begin

@@ -143,28 +143,39 @@ module iommu_pending #(
   end
 
   // preselect the next answer
-  logic               answer_found;
-  logic [ENTRIES-1:0] answer_grant_select;
-  logic [5:0]         answer_grant_index;
+  // The selection is held until its answer is granted, and the next one
+  // rotates from it. Freed entries are refilled lowest first, so a lowest-first
+  // choice would pass over an older entry for as long as requests arrive.
+  logic               answer_load;
+  logic [ENTRIES-1:0] answer_choice;
+  logic [5:0]         answer_choice_index;
 
-  iommu_pick_first #(.WIDTH(ENTRIES)) u_answer_pick (
+  assign answer_load = ~answer_valid | answer_grant;
+
+  iommu_round_robin #(.WIDTH(ENTRIES)) u_answer_arbiter (
+    .clk     (clk),
+    .reset_n (reset_delayed_n),
     .request (ready & ~answer_select),
-    .found   (answer_found),
-    .grant   (answer_grant_select),
-    .index   (answer_grant_index)
+    .advance (answer_load),
+    .grant   (answer_choice)
   );
+
+  // encode the one-hot choice
+  always_comb begin
+    answer_choice_index = '0;
+    for (int position = 0; position < ENTRIES; position++) begin
+      answer_choice_index = answer_choice_index | ({6{answer_choice[position]}} & 6'(position));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_delayed_n) begin
       answer_select <= '0;
       answer_index  <= '0;
     end
-    else if (answer_found) begin
-      answer_select <= answer_grant_select;
-      answer_index  <= answer_grant_index;
-    end
-    else if (answer_grant) begin
-      answer_select <= '0;
+    else if (answer_load) begin
+      answer_select <= answer_choice;
+      answer_index  <= answer_choice_index;
     end
   end
 

@@ -138,7 +138,7 @@ module iommu_walk #(
   logic [2:0]          compare_level;
   logic [7:0]          compare_endpoint;
 
-  iommu_walk_arbiter #(
+  iommu_round_robin #(
     .WIDTH (CONTEXTS)
   ) u_access_arbiter (
     .clk     (clk),
@@ -324,7 +324,7 @@ module iommu_walk #(
   logic                issue_take;
   logic [CONTEXTS-1:0] issue_choice;
 
-  iommu_walk_arbiter #(
+  iommu_round_robin #(
     .WIDTH (CONTEXTS)
   ) u_issue_arbiter (
     .clk     (clk),
@@ -520,7 +520,7 @@ module iommu_walk #(
   logic [CONTEXTS-1:0] retire_owner;
   logic [CONTEXTS-1:0] retire_choice;
 
-  iommu_walk_arbiter #(
+  iommu_round_robin #(
     .WIDTH (CONTEXTS)
   ) u_retire_arbiter (
     .clk     (clk),

@@ -1,7 +1,7 @@
 # Autunite-IOMMU limits, from the specification
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 48000
 
 [limits]
 ir_drop_pct = 3

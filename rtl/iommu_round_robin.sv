@@ -1,6 +1,6 @@
-// Walk round-robin arbiter
+// Round-robin arbiter
 
-module iommu_walk_arbiter #(
+module iommu_round_robin #(
   parameter int WIDTH = 24
 ) (
   input  logic             clk,
@@ -12,8 +12,8 @@ module iommu_walk_arbiter #(
 
   localparam int DOUBLE = 2 * WIDTH;
 
-  // Six prefix stages cover the doubled vector for WIDTH up to 32
-  localparam int STAGES = 6;
+  // One prefix stage per bit of the doubled width
+  localparam int STAGES = $clog2(DOUBLE);
 
   // Requesters above the last grant, as a thermometer mask
   logic [WIDTH-1:0] above_last;
