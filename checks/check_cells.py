@@ -5,6 +5,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 from collections import Counter
 from pathlib import Path
 
@@ -59,14 +60,12 @@ def load(path):
 
 def planned_size(path):
     print(f"check_cells: reading {path}")
-    text = Path(path).read_text()
-    section = re.search(r"^Size\n-+\n(.*?)(?=^\S[^\n]*\n[-=~]+\n|\Z)", text, re.S | re.M)
-    if not section:
-        raise ValueError(f"{path} has no Size section")
-    sizes = re.findall(r"about\s+([\d,]+)\s+(?:placed\s+)?instances", section.group(1))
-    if not sizes:
-        raise ValueError(f"the Size section of {path} gives no planned size (about N instances)")
-    return int(sizes[-1].replace(",", ""))
+    with open(path, "rb") as stream:
+        limits = tomllib.load(stream)
+    planned = limits.get("cells")
+    if not isinstance(planned, int) or planned <= 0:
+        raise ValueError(f"{path} gives no planned cell count (cells = N)")
+    return planned
 
 
 def printable(inst):
@@ -209,15 +208,15 @@ def check_scan(report, block, cells, spares):
 def main():
     parser = argparse.ArgumentParser(description="Check the cell count, threshold voltage shares and scan flops.")
     parser.add_argument("database", help="placed OpenROAD database")
-    parser.add_argument("--spec", default=ROOT / "doc/specification.rst",
-                        help="specification that gives the planned size")
+    parser.add_argument("--limits", default=ROOT / "signoff/iommu.limits.toml",
+                        help="limits file that gives the planned cells")
     parser.add_argument("--spares", help="spare list (default: spares.txt beside the database)")
     arguments = parser.parse_args()
     spare_list = arguments.spares or Path(arguments.database).parent / "spares.txt"
 
     report = Report()
     try:
-        planned = planned_size(arguments.spec)
+        planned = planned_size(arguments.limits)
         spares = read_spares(spare_list, tool="check_cells")
         block = load(arguments.database)
         cells = standard_cells(block)

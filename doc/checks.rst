@@ -169,7 +169,7 @@ Note that the shift time is set by the 694-flop chains, because ``cfg_clk`` hold
 Cell check
 ~~~~~~~~~~
 
-``checks/check_cells.py`` reads the database, under ``openroad -python`` when the Python in use has no ``odb`` module. It takes the planned size from the Size section of the Autunite-IOMMU specification, as the last figure given there as "about N instances". Standard cells are counted without macros, taps, fillers and decaps (the WELLTAP, SPACER and ENDCAP classes). The spares are told apart by the spare list, which is ``spares.txt`` in the database's folder unless you give another with ``--spares``. A missing or unreadable list stops the check, so the spares are never counted as zero by mistake.
+``checks/check_cells.py`` reads the database, under ``openroad -python`` when the Python in use has no ``odb`` module. It takes the planned size from ``cells`` in the limits file (``signoff/iommu.limits.toml``, 48,000), which is the requirement's "about 48,000 instances" and is not edited with the design. You can give another file with ``--limits``. Standard cells are counted without macros, taps, fillers and decaps (the WELLTAP, SPACER and ENDCAP classes). The spares are told apart by the spare list, which is ``spares.txt`` in the database's folder unless you give another with ``--spares``. A missing or unreadable list stops the check, so the spares are never counted as zero by mistake.
 
 .. list-table::
    :header-rows: 1
@@ -177,13 +177,13 @@ Cell check
    * - Test
      - Rule
    * - size
-     - The placed standard cells without the spares exceed the planned size by at most 10% (63,800 for 58,000). A standard cell that is not placed fails the test as well. Every listed spare is placed, and no cell named ``spare_*`` is missing from the list. The result line gives the working cells, the spares and their sum.
+     - The placed standard cells without the spares exceed the planned size by at most 10% (52,800 for 48,000), which is how the check reads "about". A standard cell that is not placed fails the test as well. Every listed spare is placed, and no cell named ``spare_*`` is missing from the list. The result line gives the working cells, the spares and their sum.
    * - threshold voltage
      - Cells whose master ends in ``_SL`` are at most 25% of the standard cells, spares included. The SLVT share without the spares and the LVT and RVT shares are printed for information.
    * - scan flops
      - Every flip-flop and latch is a scan flip-flop (it has SI and SE), and every scan flip-flop is reached from a ``scan_in`` port through SI pins and buffers. The spare flip-flops named in the list are skipped and counted. Every other flip-flop must be on a chain.
 
-The script prints one line for each test with ``ok`` or ``FAIL`` and ends with ``N passed, N failed``. It exits with 1 if a test fails or if it cannot run, for example without a database or without a planned size.
+The script prints one line for each test with ``ok`` or ``FAIL`` and ends with ``N passed, N failed``. It exits with 1 if a test fails or if it cannot run, for example without a database, or with a limits file that gives no ``cells``.
 
 On the same placed database it counted 53,520 placed standard cells (4.4% under the plan), 2.1% SLVT, 97.3% LVT and 0.5% RVT cells, and 10,508 scan flip-flops, all on chains.
 
@@ -235,7 +235,7 @@ Each check was seen to fail once on a copy of the placed database that was edite
      - ``spare_g004_inv0`` added outside the list
      - ``1 cells named spare_* are not in the spare list``
 
-A missing database failed both scripts, and a specification without a planned size failed the cell check. So did a database without a spare list in its folder (``cannot run: no spare list at ...``). On the unedited spare database the cell check counted 61,952 working cells and 76 spares (62,028 in all), 10.0% SLVT with and without the spares, and skipped 4 spare flip-flops.
+A missing database failed both scripts, and a limits file without ``cells`` failed the cell check (``cannot run: ... gives no planned cell count``). So did a database without a spare list in its folder (``cannot run: no spare list at ...``). On the unedited spare database the cell check counted 61,952 working cells and 76 spares (62,028 in all), 10.0% SLVT with and without the spares, and skipped 4 spare flip-flops.
 
 Spare cell check
 ----------------

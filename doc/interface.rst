@@ -43,7 +43,7 @@ Clocks and resets
 The core domain holds the request and response ports, the AXI4 read manager port and every table and setting that translation reads. The AXI4-Lite domain holds the AXI4-Lite port and the identification registers. Both resets are synchronous, so a reset must be asserted across at least one rising edge of its own clock, and the minimum lengths above must be kept.
 
 Reset of the core domain alone
-   The request port drops ``req_ready`` at the first ``core_clk`` edge where ``core_rst_n`` is low, and every queued or outstanding request is dropped without a response. ``rsp_valid`` and ``m_axi_arvalid`` fall at that edge, and ``m_axi_rready`` falls with them. Read data of reads issued before the reset must not be returned after it; the AXI4 read manager port shares the core reset with its fabric port, as AXI4 requires. An AXI4-Lite access that was waiting for the core domain is answered SLVERR. Every access to a core-domain register is answered SLVERR while ``core_rst_n`` is low, and a write to ``TABLE_CMD`` or ``INV_CMD`` is answered SLVERR, with no effect, until the post-reset sweep has ended (``STATUS.READY``). When ``core_rst_n`` rises, the block clears all its tables in 256 cycles, and only then raises ``req_ready``. The routing table, the descriptor table and both caches are invalid after every core reset. You must write the tables again.
+   The request port drops ``req_ready`` at the first ``core_clk`` edge where ``core_rst_n`` is low, and every queued or outstanding request is dropped without a response. ``rsp_valid`` and ``m_axi_arvalid`` fall at that edge, and ``m_axi_rready`` falls with them. Read data of reads issued before the reset must not be returned after it; the AXI4 read manager port shares the core reset with its fabric port, as AXI4 requires. An AXI4-Lite access that was waiting for the core domain is answered SLVERR. Every access to a core-domain register is answered SLVERR while ``core_rst_n`` is low, and a write to ``TABLE_CMD`` or ``INV_CMD`` is answered SLVERR, with no effect, until the post-reset sweep has ended (``STATUS.READY``). When ``core_rst_n`` rises, the block clears all its tables in 256 cycles, and only then raises ``req_ready``. The routing table, the descriptor table and both caches are invalid after every core reset. You must write the tables again. A core reset clears ``TABLE_DATA0`` to ``TABLE_DATA3``, ``INV_PAGE_LO``, ``INV_PAGE_HI`` and ``INV_ENDPOINT`` to 0.
 
 Reset of the AXI4-Lite domain alone
    All AXI4-Lite ready and valid outputs fall at the first ``cfg_clk`` edge where ``cfg_rst_n`` is low. An access in progress is dropped without a response. Translation is not affected: the tables, the caches and a running invalidation stay as they are. A table access or invalidation that the core domain had already started completes, and its answer is lost. One that had not started is dropped. The staging registers (``TABLE_DATA0`` to ``TABLE_DATA3``, ``INV_PAGE_LO``, ``INV_PAGE_HI``, ``INV_ENDPOINT``) are core-domain registers and keep their values.
@@ -177,7 +177,7 @@ The outcome is decided by the first rule that applies, in this order:
 9. The leaf TCE lacks the read permission (for ``req_write`` 0) or the write permission (for 1): PERMISSION_FAULT.
 10. Otherwise OK, with ``rsp_addr = {TCE[51:12], req_addr[11:0]}``.
 
-Rules 1, 2 and 5 to 8 depend only on the bus, the endpoint and the page, and rules 3, 4 and 9 only on the request itself. A cached translation is the result of rules 8 to 10 for one endpoint and page. It never replaces rules 1 to 7, which are evaluated again from the current tables for every request.
+Rules 1, 2 and 5 to 8 depend only on the bus, the endpoint and the page, and rules 3, 4 and 9 only on the request itself. A cached translation is the result of rules 8 to 10 for one endpoint and page. A walk that ends with TRANSLATION_FAULT or BUS_ERROR fills nothing. A request to the page that arrives while the requests that waited for that walk are still being answered gets the same result, and after that the next request to the page walks again. A cached translation never replaces rules 1 to 7, which are evaluated again from the current tables for every request.
 
 The walk reads the TCE tables in memory. The descriptor gives the root table's real page number (``TCE_BASE``) and the depth D, 1 to 5 levels of 512 TCEs of 8 bytes (one 4 KiB page per table). Level D-1 is the root and level 0 is the leaf. The TCE at level L is at byte address ``table + 8 * page[9L+8:9L]`` in little-endian order.
 
@@ -208,7 +208,7 @@ A TCE with neither READ nor WRITE, at any level, ends the walk with TRANSLATION_
 Ordering and shared resources
 -----------------------------
 
-Responses can leave in any order. Two requests that hit the translation cache leave in the order they arrived. A request that misses leaves after its walk, behind later hits. ``rsp_tag`` is the only link between a request and its response, and the block never compares tags. If two requests with one tag are outstanding, both are answered, in either order, and you cannot tell the answers apart.
+Responses can leave in any order. Two requests that hit the translation cache leave in the order they arrived. A request that misses leaves after its walk, behind later hits. A request to a page whose walk has ended but whose cache fill is not yet written is answered as a miss, and can leave after later hits. ``rsp_tag`` is the only link between a request and its response, and the block never compares tags. If two requests with one tag are outstanding, both are answered, in either order, and you cannot tell the answers apart.
 
 The cases below are where requests can meet on one address or resource. In each, the outcome is fixed, or the text says that the order is free.
 
@@ -332,7 +332,7 @@ AXI4-Lite subordinate port
 
 The port is clocked by ``cfg_clk``. It has the five AXI4-Lite channels with the prefix ``s_axil_``: ``awvalid``, ``awready``, ``awaddr[15:0]``, ``awprot[2:0]``; ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``; ``bvalid``, ``bready``, ``bresp[1:0]``; ``arvalid``, ``arready``, ``araddr[15:0]``, ``arprot[2:0]``; and ``rvalid``, ``rready``, ``rdata[31:0]``, ``rresp[1:0]``. Every ready and valid output is registered. The port handles one access at a time: a write needs both its address and its data, and reads and writes are served in turn. ``awprot`` and ``arprot`` are ignored, and address bits ``[1:0]`` are ignored.
 
-An access to a core-domain register is passed to the core domain and answered when the core domain has done it. An address that no register decodes is answered DECERR. Write strobes apply byte by byte to the plain registers. A write to ``TABLE_CMD`` or ``INV_CMD`` takes effect only with all four strobes set, and is otherwise answered SLVERR with no effect.
+An access to a core-domain register is passed to the core domain and answered when the core domain has done it. An address that no register decodes is answered DECERR. Write strobes apply byte by byte to the plain registers. A write to ``TABLE_CMD`` or ``INV_CMD`` takes effect only with all four strobes set, and is otherwise answered SLVERR with no effect. A write to a read-only register is answered OKAY and has no effect.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -366,7 +366,7 @@ An access to a core-domain register is passed to the core domain and answered wh
      - ``TABLE_CMD``
      - core
      - RW
-     - ``[7:0]`` index, ``[8]`` table (0 routing, 1 descriptor), ``[9]`` write. A write starts the table access. The B response is sent when the access is done. A read access loads the entry into ``TABLE_DATA0`` to ``TABLE_DATA3``. A descriptor write while INV_BUSY is 1 is answered SLVERR.
+     - ``[7:0]`` index, ``[8]`` table (0 routing, 1 descriptor), ``[9]`` write. A write starts the table access. The B response is sent when the access is done. A read access loads the entry into ``TABLE_DATA0`` to ``TABLE_DATA3``. A descriptor write while INV_BUSY is 1 is answered SLVERR. Bits ``[31:10]`` are ignored. A read returns bits ``[9:0]`` of the last command that started, and 0 above. A routing read clears ``TABLE_DATA1`` to ``TABLE_DATA3``.
    * - 0x110 to 0x11C
      - ``TABLE_DATA0`` to ``TABLE_DATA3``
      - core
@@ -381,12 +381,12 @@ An access to a core-domain register is passed to the core domain and answered wh
      - ``INV_PAGE_HI``
      - core
      - RW
-     - ``[11:0]``: page ``[43:32]``.
+     - ``[11:0]``: page ``[43:32]``. Other bits read 0.
    * - 0x128
      - ``INV_ENDPOINT``
      - core
      - RW
-     - ``[7:0]``: endpoint.
+     - ``[7:0]``: endpoint. Other bits read 0.
    * - 0x12C
      - ``INV_CMD``
      - core
@@ -455,4 +455,4 @@ Invalidate all (added in release 1.2)
 Performance
 -----------
 
-The block accepts one request and returns one response in every cycle while requests hit the translation cache and ``rsp_ready`` is 1. A hit transferred on cycle 0 is presented on the response port on cycle 5, and the limit is 6. Each cache fill, each answer to a request that waited for a walk, each table access and each invalidation step takes the place of one hit.
+The block accepts one request and returns one response in every cycle while requests hit the translation cache and ``rsp_ready`` is 1. A hit transferred on cycle 0 is presented on the response port on cycle 5, and the limit is 6. Each cache fill, each answer to a request that waited for a walk, each table access and each invalidation step takes the place of one hit. An invalidation by page takes the place of two hits, one for marking its region's contexts and one for clearing the page.

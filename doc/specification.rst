@@ -36,7 +36,7 @@ Pipeline
 A hit transferred at the request port on cycle 0 is issued on cycle 1, looked up on cycle 2, checked on cycle 3 and translated on cycle 4. It enters the output buffer at the end of cycle 4, and its response handshake can complete on cycle 5.
 
 Slot arbitration
-   The post-reset sweep owns every slot until it ends. After that, a lookup and the other sources alternate whenever both are waiting: a lookup that was refused a slot in one cycle wins the next. Among the other sources (fill, answer, table access, invalidation step) the grant rotates, so none starves. With no other source waiting, a lookup is issued every cycle. A lookup or an answer is issued only when an output buffer entry is free. Entries are counted from the reservation in P0 until the response handshake, or until the end of P2 for a request that waits for a walk, so eight entries cover the loop and hits run at full rate.
+   The post-reset sweep owns every slot until it ends. After that, a lookup and the other sources alternate whenever both are waiting: a lookup that was refused a slot in one cycle wins the next. Among the other sources (fill, answer, table access, invalidation step) the grant rotates, so none starves. The marking slot of an invalidation by page goes ahead of a waiting lookup, even one that was refused a slot in the cycle before. With no other source waiting, a lookup is issued every cycle. A lookup or an answer is issued only when an output buffer entry is free. Entries are counted from the reservation in P0 until the response handshake, or until the end of P2 for a request that waits for a walk, so eight entries cover the loop and hits run at full rate.
 
 Cancel and replay
    Nothing waits in P1, because the macro outputs are valid only in the cycle after the read. A lookup in P1 that must merge or allocate, and finds no free context (to allocate) or no free pending entry, is cancelled together with the lookup in P0. Both are issued again from the intake queue, in their original order. Fills, answers, table accesses and invalidation steps are never cancelled, and the alternation above lets them retire contexts while lookups replay.
@@ -51,12 +51,12 @@ Per-request faults
    Rules 3 and 4 (access key, length) are evaluated in P2 for every request and never change the P1 decision. A hit that fails one leaves with its fault. A request that waits for a walk has the fault written into its pending entry at the end of P2, and its single answer carries the fault in place of the translation.
 
 Answers
-   When a walk ends, its result is held in the context. A stale context fills nothing. A context that is not stale fills the translation cache in one P0 slot, in the way chosen at that time. Each pending entry of the context is answered in a P0 slot of its own, which frees the entry. The answer passes P1 to P3 without using a macro, and P3 forms the address from the context's result and the entry's offset, with the entry's fault, the walk's status or the permission check.
+   When a walk ends, its result is held in the context. A stale context fills nothing. A context that is not stale fills the translation cache in one P0 slot, in the way chosen at that time. A walk that ends with TRANSLATION_FAULT or BUS_ERROR fills nothing, so the next request to the page walks again once its context has closed. Each pending entry of the context is answered in a P0 slot of its own, which frees the entry. Waiting entries are answered in turn: the entry chosen for the next answer slot is held until that slot is granted, and the next choice is the first ready entry above it, else the lowest, so a ready entry waits for at most 63 other answers. Done contexts stage their fills in turn in the same way. The answer passes P1 to P3 without using a macro, and P3 forms the address from the context's result and the entry's offset, with the entry's fault, the walk's status or the permission check.
 
 Miss contexts
 -------------
 
-There are ``MISS_CONTEXTS`` contexts (24 by default). A context holds its key (endpoint and page), the walk fields from the descriptor (``TCE_BASE``, depth), its state, a stale mark and the walk's result (real page number, read and write permission, status).
+There are ``MISS_CONTEXTS`` contexts (16 by default). A context holds its key (endpoint and page), the walk fields from the descriptor (``TCE_BASE``, depth), its state, a stale mark and the walk's result (real page number, read and write permission, status).
 
 .. list-table:: Context states
    :header-rows: 1
@@ -89,12 +89,12 @@ Each of the four ways is a 256x128 macro indexed by ``page[7:0]``. A way's word 
 Walk engine
 -----------
 
-The walk engine takes each context's walk at the end of P2 and returns its result one context at a time. It serves the contexts in turn: each of its three arbiters (walk-cache access, read issue and result return) grants the first requesting context above the one it granted last, else the lowest requesting context, and after reset it starts from the lowest. For a depth of 2 or more, it first looks up the walk cache, two ways of 128 sets indexed by ``page[15:9]``. An entry holds valid, the endpoint, ``page[43:16]`` and the leaf table as a 27-bit offset in 4 KiB units from ``TCE_BASE``. A walk-cache hit leaves one read, of the leaf TCE. A miss reads the levels from the root, and the leaf table's offset is then written to the walk cache, if it fits in 27 bits and no invalidation blocks the endpoint. A depth of 1 reads the leaf at once. Each read carries the context number as ``ARID``, so every context can have one read outstanding.
+The walk engine takes each context's walk at the end of P2 and returns its result one context at a time. It serves the contexts in turn: each of its three arbiters (walk-cache access, read issue and result return) grants the first requesting context above the one it granted last, else the lowest requesting context, and after reset it starts from the lowest. For a depth of 2 or more, it first looks up the walk cache, two ways of 128 sets indexed by ``page[15:9]``. An entry holds valid, the endpoint, ``page[43:16]`` and the leaf table as a 27-bit offset in 4 KiB units from ``TCE_BASE``. A walk-cache hit leaves one read, of the leaf TCE. The read-issue arbiter grants when a read enters the two-entry queue ahead of the AR register, so up to three reads are chosen before ``arready``. A miss reads the levels from the root, and the leaf table's offset is then written to the walk cache, if it fits in 27 bits and no invalidation blocks the endpoint. A depth of 1 reads the leaf at once. Each read carries the context number as ``ARID``, so every context can have one read outstanding.
 
 Invalidation
 ------------
 
-An invalidation by endpoint first marks every context of the endpoint stale. It then takes 256 P0 slots, one per set, each of which reads the four ways and clears, at the end of P1, the valid bits of the ways that hold the endpoint, and it clears the walk cache. An invalidation by page marks every context of the page's 2 MiB region stale, takes one P0 slot that clears the page's way, and clears the walk-cache set of the region. The walk cache is cleared a whole set at a time (both ways), which is more than needed but correct.
+An invalidation by endpoint first marks every context of the endpoint stale. It then takes 256 P0 slots, one per set, each of which reads the four ways and clears, at the end of P1, the valid bits of the ways that hold the endpoint, and it clears the walk cache. An invalidation by page marks every context of the page's 2 MiB region stale, takes two P0 slots, one that marks the region's contexts and one that clears the page's way, and clears the walk-cache set of the region. The walk cache is cleared a whole set at a time (both ways), which is more than needed but correct.
 
 From the marking until the invalidation ends, walks of the endpoint neither read nor fill the walk cache. A stale context accepts no merge and fills nothing, but it still answers the requests it holds.
 
@@ -140,7 +140,7 @@ The clock trees are built to one mean arrival per clock, with three planned offs
 Resets
 ------
 
-Both resets are synchronous and active low. Each domain registers its own reset once: the raw input clears the ready and valid registers of the domain's ports at the first edge where it is low, and the registered copy clears the logic behind them one edge later. A port therefore never completes a handshake at an edge where its logic is held in reset. The registers of the configuration handshake are cleared on both sides by either raw reset, which each domain samples directly as a timed synchronous input.
+Both resets are synchronous and active low. Each domain registers its own reset once: the raw input clears the ready and valid registers of the domain's ports at the first edge where it is low, and the registered copy clears the logic behind them one edge later. A port therefore never completes a handshake at an edge where its logic is held in reset. The registers of the configuration handshake are cleared on both sides by either reset. The cfg side samples both raw resets directly as timed synchronous inputs. The core side takes ``core_rst_n`` and the registered copy of ``cfg_rst_n``, never the raw ``cfg_rst_n``.
 
 .. list-table:: Resets acting alone
    :header-rows: 1
@@ -319,7 +319,7 @@ The RTL under ``rtl/`` is frozen. The first routed layouts and the whole sign-of
 
 The final outline that the 52% starting utilization gives is a die of 216.864 x 144.720 um (31,385 um2) with a core of 212.544 x 140.400 um (29,841 um2). The utilization measured at the floorplan is 51.47% (runs 012 and 016).
 
-A later RTL change needs a reason from a report, a review finding, a failing test or a new requirement, and is listed here with that reason. Two have been made since the freeze. The walk arbiter (``iommu_walk_arbiter``) gained an assertion that checks each grant against a plain model of the rotation, because sign-off's mutant 9 in that arbiter survives the port-level bench (Autunite-IOMMU verification plan). The model and the assertion are left out of synthesis, and the synthesized netlist is byte for byte the same as before. The setup miss of run 012 on the pending entries' gate enables is taken up in the clock stage (Clocks and modes) rather than by a registered enable for those gates, so the RTL of the decision is unchanged.
+A later RTL change needs a reason from a report, a review finding, a failing test or a new requirement, and is listed here with that reason. The walk arbiter, now ``iommu_round_robin``, gained an assertion that checks each grant against a plain model of the rotation, because sign-off's mutant 9 in that arbiter survives the port-level bench (Autunite-IOMMU verification plan). The model and the assertion are left out of synthesis, and the synthesized netlist is byte for byte the same as before. The setup miss of run 012 on the pending entries' gate enables is taken up in the clock stage (Clocks and modes) rather than by a registered enable for those gates, so the RTL of the decision is unchanged. The pending buffer's answer selection and the fill staging among Done contexts took the lowest ready entry or context and, for answers, chose again in every cycle whether or not the last choice had been granted. Freed entries and contexts are taken again lowest first, so under a steady stream of requests to one Done context an older entry could wait without bound, and a stale context whose entry waited so kept INV_BUSY at 1 (the testbench's answer-bound step, Autunite-IOMMU verification plan). Both now hold their choice until it is granted and choose the next one in turn through ``iommu_round_robin`` (Answers).
 
 Invalidate all (Invalidation) was required for release 1.2, which added it as a functional ECO on the routed database of release 1.1 (runs 019 and 020). Release 2.0 takes the change into the RTL and the testbench. The RTL adds ``match_all`` and its OR gates, accepts the value 4 in the ``INV_CMD`` check of the AXI4-Lite port, sets ``CONFIG[20]`` and adds the assertion on the accept cycle, and it is synthesized with the same script and settings as release 1.1. Release 2.0 also places spare cells in the base layers (Spare cells). Release 1.1 can still be built from commit ef36209, and release 1.2, whose ECO scripts live there, from commit e041ec2.
 
