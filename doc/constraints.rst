@@ -140,7 +140,7 @@ In the shift mode, OpenSTA passes no rising edge through an ``ICGx1`` cell whose
 Verification
 ~~~~~~~~~~~~
 
-The files were read on the synthesized netlist of the flow (``build/flow/1_synth.odb``, ideal clocks, no wires), with the flow's own loading procedure, which stops on any query that matches nothing. The post-tree reading was tried on a small scratch design with a built clock tree and two corners, where the reference pins were found and the port delays moved to them.
+The files were read on the synthesized netlist of the flow (``build/flow/1_synth.odb`` of run 029, ideal clocks, no wires), with the flow's own loading procedure, which stops on any query that matches nothing. The post-tree reading was tried on a small scratch design with a built clock tree and two corners, where the reference pins were found and the port delays moved to them.
 
 .. list-table::
    :header-rows: 1
@@ -150,12 +150,12 @@ The files were read on the synthesized netlist of the flow (``build/flow/1_synth
      - Result
    * - OpenROAD on the synthesized netlist
      - func
-     - No empty query, ``check_setup`` clean. Worst setup slack -366 ps, on 42 core registers that sample ``cfg_rst_n`` directly. Worst other setup slack -22 ps.
+     - No empty query, ``check_setup`` clean. ``cfg_rst_n`` reaches seven ``cfg_clk`` registers, with at least 887 ps of setup slack, and no ``core_clk`` register. Worst setup slack -29.2 ps, on a miss context's count register, before placement and repair.
    * - OpenROAD on the synthesized netlist
      - shift
-     - No empty query. ``check_setup`` finds 181 untimed endpoints behind clock gates, and none with ``scan_en`` left free. Worst setup slack 7619 ps.
+     - No empty query. ``check_setup`` finds 181 untimed endpoints behind clock gates, and none with ``scan_en`` left free. Worst setup slack 7608 ps.
    * - ``signoff run --early`` on the synthesized netlist
      - both
      - SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passed, and 4 exceptions counted.
 
-The paths from ``cfg_rst_n`` into the core domain break the rule under Port budgets and cannot be closed by the flow. Setup and hold after placement, the clock tree and routing were not checked here.
+No core register samples ``cfg_rst_n``. The core domain takes the registered copy (Autunite-IOMMU specification, Resets), so the rule under Port budgets holds. Setup and hold after placement, the clock tree and routing were not checked here.
