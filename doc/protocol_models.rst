@@ -6,7 +6,7 @@ The fill, merge and invalidation rules of the translation cache are checked with
 Running the models
 ------------------
 
-You need the Debian package ``rumur`` and gcc. The make targets generate each checker, compile it with ``gcc -O2 -mcx16`` and run it on 4 threads. They print one line per step and keep the checker, its C source and its log under ``build/protocol``. A run that reports an error, cannot be built or runs past 300 s fails the target.
+You need the Debian package ``rumur`` and gcc. The make targets generate each checker, compile it with ``gcc -O2 -mcx16`` and run it on 4 threads. They print one line per step and keep the checker, its C source and its log under ``build/protocol``. A run that reports an error, cannot be built or runs past 600 s fails the target.
 
 .. list-table::
    :header-rows: 1
@@ -16,10 +16,10 @@ You need the Debian package ``rumur`` and gcc. The make targets generate each ch
      - Wall time
    * - ``make model``
      - The pipeline model and the message model, each in two configurations. Each run must end with "No error found".
-     - about 6 minutes
+     - about 12 minutes
    * - ``make model-faults``
      - Twenty-one broken variants. Each must report its own error, or the target fails.
-     - about 5 minutes
+     - about 12 minutes
 
 A broken variant is the model with its ``FAULT`` constant changed. The target writes the changed copy under ``build/protocol`` and checks that the substitution took place, so a variant never drifts from the model. To look at a counterexample, read the log of the run. A trace without symmetry reduction and with the shortest path comes from ``rumur --threads 1 --symmetry-reduction off``.
 
@@ -28,7 +28,7 @@ Model size
 
 Both models run at the smallest size at which requests collide: one endpoint with two pages that share a cache set and a 2 MiB region, two ways, two miss contexts and two pending entries. Every invalidation by endpoint or by page targets endpoint 0 and page 0, which loses no case because the endpoints and pages are interchangeable in the models. Fields that a state does not use are undefined, so that equal states merge.
 
-Invalidate all (added in release 1.2) differs from an invalidation by endpoint only when a second endpoint holds translations. The message model's ``messages_endpoints`` run therefore has two endpoints with one page each, in which endpoint 1 is covered by invalidate all and by no other kind. With two endpoints and two pages each, the run had explored more than 100 million states after 400 s without ending, well past the 300 s limit.
+Invalidate all (added in release 1.2) differs from an invalidation by endpoint only when a second endpoint holds translations. The message model's ``messages_endpoints`` run therefore has two endpoints with one page each, in which endpoint 1 is covered by invalidate all and by no other kind. With two endpoints and two pages each, the run had explored more than 100 million states after 400 s without ending, and it would grow further, so the run keeps one page an endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,7 @@ Pipeline model
 
 One rule is one ``core_clk`` cycle. It reads the registers as they stand at the start of the cycle and writes them at the edge, stage by stage: the response handshake, P3 into the output buffer, P2, P1, the P0 grant, the walk result, Closing and free, stale marking and the invalidation sequence. A second rule presents a request on the request port before a cycle.
 
-The model holds the P1 to P3 registers, the output buffer with its reservations counted from P0, the intake queue that keeps a request until P1 accepts it, the two ways with their valid bits and macro words, the contexts with their states (Free, Open, Walking, Done and Closing with its two cycles) and stale marks, the pending entries with their checked flag and fault code, the descriptor and the walk cache. The P0 grant alternates between lookups and the other sources and rotates among fill, answer and invalidation step. P0 compares the page with every context and with the request in P1, and P1 compares the endpoint with every context and with the request in P2. A lookup in P1 that can neither merge nor allocate is cancelled with the lookup in P0, and both are issued again in order. P2 releases a context or a pending entry when the descriptor is invalid. Answers take their own P0 slot and read their context in P3. Nothing else stalls, replays or bypasses.
+The model holds the P1 to P3 registers, the output buffer with its reservations counted from P0, the intake queue that keeps a request until P1 accepts it, the two ways with their valid bits and macro words, the contexts with their states (Free, Open, Walking, Done and Closing with its two cycles) and stale marks, the pending entries with their checked flag and fault code, the descriptor and the walk cache. The P0 grant alternates between lookups and the other sources and rotates among fill, answer and invalidation step. The fill and answer sources take their contexts and entries in turn, from the one after the last granted, which adds the two last-granted numbers to the state. P0 compares the page with every context and with the request in P1, and P1 compares the endpoint with every context and with the request in P2. A lookup in P1 that can neither merge nor allocate is cancelled with the lookup in P0, and both are issued again in order. P2 releases a context or a pending entry when the descriptor is invalid. Answers take their own P0 slot and read their context in P3. Nothing else stalls, replays or bypasses.
 
 The environment chooses, in each cycle, whether a request arrives and with which page, whether ``rsp_ready`` is 1, whether one walk returns and whether it returns a leaf or a fault, whether an invalidation starts and of which kind, and when the walk-cache clear ends. The kinds are invalidation by endpoint, invalidation by page, a descriptor write with a new table base and a descriptor write that makes the endpoint invalid. For an invalidation command, the tables in memory change at the start.
 
@@ -178,7 +178,7 @@ The deadlock checks are weaker than "every request is answered under fair ``rsp_
 Results
 -------
 
-The last runs of ``make model`` and ``make model-faults`` gave the figures below.
+The last runs of ``make model`` and ``make model-faults`` gave the figures below, on 4 threads beside a flow run of 8 threads on 15 cores.
 
 .. list-table::
    :header-rows: 1
@@ -189,24 +189,24 @@ The last runs of ``make model`` and ``make model-faults`` gave the figures below
      - Time
      - Result
    * - ``pipeline`` (default)
-     - 7,235,553
-     - 25,771,895
-     - 104 s
+     - 15,563,547
+     - 55,338,410
+     - 312 s
      - no error
    * - ``pipeline_keys``
-     - 466,582
-     - 1,032,830
-     - 5 s
+     - 791,283
+     - 1,732,519
+     - 12 s
      - no error
    * - ``messages``
      - 4,956,273
      - 16,878,487
-     - 79 s
+     - 131 s
      - no error, liveness proved
    * - ``messages_endpoints``
      - 6,819,883
      - 22,666,646
-     - 104 s
+     - 176 s
      - no error, liveness proved
 
 Each broken variant fails with the error that its property gives.
@@ -421,7 +421,7 @@ The documents leave these points open. The models decide them as a user of the b
 * The walk cache is blocked from the marking edge until INV_BUSY clears, both for the lookup at the start of a walk and for the write at its end.
 * The drain starts in the first cycle in which the last sweep step has passed P1, the walk-cache clear has ended and no stale context remains.
 * The P0 compare also sees the key left in a free context. The clear for a context opened at that edge hides it.
-* Among fill, answer and invalidation step the grant rotates in that order. Within a source the lowest context or entry goes first.
+* Among fill, answer and invalidation step the grant rotates in that order. Within a source, contexts and entries are taken in turn from the one after the last granted, as the RTL does (specification, Answers). The RTL makes its choice one cycle ahead and holds it until it is granted, and the model chooses in the granting cycle.
 * ``req_ready`` is 1 when the intake queue held fewer requests than its depth after the previous edge.
 * Invalidate all has no target, so ``INV_ENDPOINT`` and the page registers play no part in it (added in release 1.2).
 * Before invalidate all starts, the tables in memory of every endpoint may have changed.

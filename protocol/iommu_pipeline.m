@@ -162,6 +162,8 @@ type
     walk_cache : array [Endpoint] of WalkCacheEntry;
     lookup_refused : boolean;
     rotation : 0..2;
+    fill_last : ContextId;
+    answer_last : EntryId;
     stall : 0..STALL_LIMIT;
   end;
 
@@ -235,9 +237,13 @@ begin
   return s.intake_count > issued() & reservations() < OUTPUT_ENTRIES;
 end;
 
+-- Take contexts and entries in turn, from the one after the last granted
 function fill_candidate() : 0..CONTEXTS;
+var
+  c : ContextId;
 begin
-  for c : ContextId do
+  for offset : 1..CONTEXTS do
+    c := (s.fill_last + offset) % CONTEXTS;
     if s.context[c].state = DONE then
       if !s.context[c].filled & s.context[c].ok
          & (!s.context[c].stale | FAULT = STALE_CONTEXT_FILLS) then
@@ -249,13 +255,16 @@ begin
 end;
 
 function answer_candidate() : 0..PENDING_ENTRIES;
+var
+  i : EntryId;
 begin
   if reservations() >= OUTPUT_ENTRIES then
     return PENDING_ENTRIES;
   end;
   -- Answer an entry only after its request has left P2. The P2 check writes
   -- the fault code and may release the request, which removes the entry.
-  for i : EntryId do
+  for offset : 1..PENDING_ENTRIES do
+    i := (s.answer_last + offset) % PENDING_ENTRIES;
     if s.entry[i].valid then
       if s.context[s.entry[i].context].state = DONE
          & (s.entry[i].checked | FAULT = ANSWER_BEFORE_CHECK) then
@@ -546,6 +555,8 @@ startstate "reset"
   end;
   s.lookup_refused := false;
   s.rotation := 0;
+  s.fill_last := CONTEXTS - 1;
+  s.answer_last := PENDING_ENTRIES - 1;
   s.stall := 0;
 end;
 
@@ -967,6 +978,7 @@ ruleset respond : boolean; walk : 0..2*CONTEXTS; invalidation : 0..5 do
       s.word[way].current := old.context[fill].current;
       s.valid[way] := true;
       s.context[fill].filled := true;
+      s.fill_last := fill;
 
     case ANSWER_SOURCE:
       alias e : old.entry[answer] do
@@ -979,6 +991,7 @@ ruleset respond : boolean; walk : 0..2*CONTEXTS; invalidation : 0..5 do
           end;
       end;
       free_entry(s.entry[answer]);
+      s.answer_last := answer;
 
     case INVALIDATION_SOURCE:
       if old.phase = TABLE_WAIT then
