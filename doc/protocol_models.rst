@@ -173,7 +173,7 @@ Properties
      - Checked at the response port.
      - Checked at the response port, with the access-key fault where the request failed its key.
 
-The deadlock checks are weaker than "every request is answered under fair ``rsp_ready``". The liveness check asks only that some continuation answers every request. The counter is reset by any response, so it would not see one request starve while others are answered. The longest wait was found by running the default configuration with ``STALL_LIMIT`` at 11, which failed, and at 12, which passed.
+The deadlock checks are weaker than "every request is answered under fair ``rsp_ready``". The liveness check asks only that some continuation answers every request. The counter is reset by any response, so it would not see one request starve while others are answered. The longest wait was found by running the default configuration with ``STALL_LIMIT`` at 11, which failed with that error, and at 12, which passed (the model with fills and answers taken in turn).
 
 Results
 -------
