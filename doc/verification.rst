@@ -92,7 +92,7 @@ Runs
      - Register map, strobes and refused commands, then routing and descriptor writes and reads among hits at full rate. Descriptors are rewritten in traffic with a new key, a new bypass window, a new table base (a copy with new real pages) and as invalid. Then the release of a merged request by an invalid descriptor and the misses around a rebase (see Directed timing cases).
      - R4, R7, S3, R9
    * - ``answers``
-     - Hits at full rate with a miss every tenth request, each with two more requests that merge. Each request must be answered within 500 cycles of ``rsp_ready``.
+     - Hits at full rate with a miss every tenth request, each with two more requests that merge. Each request must be answered within 500 cycles of ``rsp_ready``. Then, after a core reset, one request per cycle to a page whose walk faults, and to a readable page while its endpoint is invalidated, with every answer and the end of INV_BUSY bounded (see Answer bound).
      - R5
    * - ``invalidate``
      - Invalidations by page and by endpoint with ``rsp_ready`` low and older hits waiting, refused second commands, invalidations that must end within 1,500 cycles while hits go on at full rate, INV_BUSY at once after an endpoint invalidation, tables repointed during walks and a descriptor rebased during walks. Then the answers of a stale context held at the response port (see Directed timing cases), and 30 page invalidations of pages whose walk has just started, among back-to-back misses of the same endpoint, where every other missed page must be walked once. Last, invalidations in mixed traffic.
@@ -187,9 +187,77 @@ Walk engine rotation
 
 The walk engine serves its contexts in turn (Autunite-IOMMU specification, Walk engine), so a walk cannot be passed over indefinitely while other contexts keep the engine busy. In the ``overload`` run, two rounds of 160 requests go to new regions of the two endpoints with two-level tables (0x11 and 0xb3), with read data after 1 to 4 cycles. A new request is sent whenever fewer than ``MISS_CONTEXTS`` are open, so every context stays busy and few lookups are replayed. Every walk misses the walk cache and then fills it, so each context takes the walk cache twice per walk, and the walk cache rather than the P0 slots limits the rate. The leaf TCE read of every walk must have its address handshake within 10 cycles per context of the request handshake (160 cycles at ``MISS_CONTEXTS`` 16).
 
-The bound was set from runs, not derived. On the RTL the longest wait over seeds 1 to 12 was 95 cycles. With a copy of the RTL in which the walk-cache arbiter always serves the lowest context first (line 51 of ``iommu_walk_arbiter.sv`` inverted for every bit, in the walk-cache instance only), the longest wait was 628 to 642 cycles for each of those seeds, because the highest busy context waits until the round ends.
+The bound was set from runs, not derived. On the RTL the longest wait over seeds 1 to 12 was 95 cycles. With a copy of the RTL in which the walk-cache arbiter always serves the lowest context first (line 51 of ``iommu_round_robin.sv`` inverted for every bit, in the walk-cache instance only), the longest wait was 628 to 642 cycles for each of those seeds, because the highest busy context waits until the round ends.
 
-The answers are not timed in this step. Waiting entries are answered lowest first, and in a trial with the intake queue kept full (one round of 320 requests, seed 8) one answer waited about 420 cycles after its walk had ended. The documents allow this, so the step checks the walks only.
+This step times the walks only. Waiting entries are answered in turn, and the ``answers`` run bounds the wait of each answer (see Answer bound).
+
+Answer bound
+------------
+
+The pending buffer answers its waiting entries in turn (Autunite-IOMMU specification, Answers), so a ready entry waits for at most 63 other answers, however long requests keep arriving. The answer-bound step at the end of the ``answers`` run checks this at the ports. It resets the core and writes only routing entry 0 (VALID, endpoint 0) and the descriptor of endpoint 0 (VALID, DEPTH 2, KEY_MASK 0xFFFF, no bypass window). The memory holds ``arready`` at 1 and returns each read a fixed number of cycles after its address handshake, and ``rsp_ready`` stays 1. In each stream ``req_valid`` is 1 in every cycle, and every request goes to one page from bus 0, with a length of 8 at a random offset, a random direction and a tag of its own. The reference model judges every answer, as in the other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - What it drives
+     - Checked
+   * - Fault stream
+     - A page whose upper TCE is valid and whose leaf TCE has neither READ nor WRITE, with read data 20 cycles after the address handshake, for 4,000 cycles. The first request opens a context and the next ones join it while the walk runs. The walk ends with TRANSLATION_FAULT and fills nothing, so the context stays Done and every later request joins it.
+     - Every request is answered within 214 cycles of its request handshake.
+   * - Invalidation stream, three rounds
+     - Page 0x12658 with READ and WRITE, with read data 60 cycles after the address handshake. The first request opens a context and the next 63 join it, which fills the pending buffer. Right after the address handshake of the walk's leaf read (cycle 81 of the stream), the endpoint is invalidated by a write of the same descriptor (TABLE_DATA0 to TABLE_DATA3 written before the stream, then TABLE_CMD 0x300), by INV_CMD 1 or by INV_CMD 4, one per round. The stream goes on until STATUS reads INV_BUSY 0. Between rounds the page is invalidated with INV_CMD 2, so that each round starts with a miss.
+     - Every request is answered within 438 cycles, and INV_BUSY reads 0 within 1,084 cycles of the command's B response.
+
+The bounds follow from the Autunite-IOMMU specification (Slot arbitration, Pending buffer, Invalidation). An answer is timed from its request handshake to its response handshake, and it waits for:
+
+* the walk of its page, D reads of R cycles each, with 10 cycles per level for the walk-cache lookup, the read issue and the return of the result,
+* 72 answer slots. At most 8 requests are ahead of it in the intake queue, and each of them enters the pending buffer only when an answer frees an entry. In the pending buffer at most 63 other entries are answered before it, and then its own. While lookups wait, an answer gets a P0 slot at least every second cycle, and at least every fourth cycle while the steps of an invalidation rotate with the answers,
+* 10 cycles for P0 to P4 and the response handshake.
+
+With S the cycles between answer slots, the bound is D (R + 10) + 72 S + 10. That is 2 (20 + 10) + 72 x 2 + 10 = 214 cycles for the fault stream, and 2 (60 + 10) + 72 x 4 + 10 = 438 cycles for the invalidation stream.
+
+The sweep of an invalidation takes 256 steps, at least one in every fourth cycle, so it ends within 1,024 cycles. The stale context's walk ends within one read (60 cycles) of the command, and its entries, at most 64, are answered within 256 cycles after that, well inside the sweep. 60 cycles are added for the marking, the fills of the page's later contexts (each delays the sweep by one slot), the drain of the last answers through the output buffer and the STATUS polls, which take 10 cycles each. The INV_BUSY bound is therefore 4 x 256 + 60 = 1,084 cycles, counted to the end of the STATUS read that returns INV_BUSY 0. When a poll at the bound still reads 1, the stream goes on to twice the bound, so that the failure shows how long INV_BUSY stays 1.
+
+.. list-table:: Answer-bound step, ``answers`` run with seed 6 (cycles)
+   :header-rows: 1
+
+   * - Check
+     - Bound
+     - RTL of commit 582e7b5
+     - RTL of commit ad7a714
+   * - Fault stream, longest answer
+     - 214
+     - 145
+     - 4,025, and 61 answers late (requests 4 to 64)
+   * - Descriptor write, longest answer
+     - 438
+     - 366
+     - 2,291, and 62 answers late
+   * - Descriptor write, INV_BUSY
+     - 1,084
+     - 980
+     - still 1 after 2,170
+   * - INV_CMD 1, longest answer
+     - 438
+     - 367
+     - 2,299, and 62 answers late
+   * - INV_CMD 1, INV_BUSY
+     - 1,084
+     - 990
+     - still 1 after 2,170
+   * - INV_CMD 4, longest answer
+     - 438
+     - 368
+     - 2,288, and 62 answers late
+   * - INV_CMD 4, INV_BUSY
+     - 1,084
+     - 980
+     - still 1 after 2,170
+
+On the RTL of commit 582e7b5, which answers in turn, the figures are the same with seeds 26 and 36, because the timing of a stream does not depend on its offsets, directions and tags. The RTL of commit ad7a714 chose the lowest ready entry again in every cycle, granted or not, and fails the step with 11 failures. In the fault stream, requests 4 to 64 were answered only after the stream had stopped. In each invalidation round one of the stale context's requests (request 38, 0 and 1 of the round) waited until the stream stopped, so the stale context was not freed and INV_BUSY stayed 1. In a trial on that RTL, rounds with INV_CMD 1 on page 0x2c1a3 and INV_CMD 4 on page 0x0f4e7 gave answers of at most 554 cycles and INV_BUSY 0 within 770 cycles, because whether an entry is passed over for good depends on the page there. Every round therefore uses page 0x12658.
+
+With the step, the ``answers`` run takes 27,540 cycles instead of 19,153, and 1.03 s instead of 0.73 s. All twelve runs took 14.3 s instead of 13.9 s, each measured once with ``tests/run_bench.sh`` on the RTL of commit 582e7b5 on a machine shared with other jobs.
 
 Figures
 -------
@@ -318,6 +386,7 @@ Each new check was seen to fail once on a changed copy of the RTL or of the test
 * invalid descriptor, with a P2 release that does not remove the pending entry: the merged request was answered twice,
 * stale answers (S2), with the drain ignoring the output buffer: INV_BUSY read 0 while the answers waited,
 * output buffer fill (S5), with an intake queue of 7: 15 hits were taken,
+* answer bound, on the RTL of commit ad7a714 (see Answer bound),
 * the sweep ends of the refused merge, with the sweep narrowed to 3 and 2 cycles before the handshake, and the distance coverage of the rebase case, through an error in an earlier version of the testbench.
 
 The four-state check passes on the RTL of release 2.0 as it did on that of release 1.1: 1,428 cycles, 26 responses and 11 reads, with every output known after its reset.
@@ -325,7 +394,7 @@ The four-state check passes on the RTL of release 2.0 as it did on that of relea
 Surviving mutants
 -----------------
 
-Sign-off's mutant 9 inverts the second term of ``next_above`` for bit 4 alone in the walk-cache arbiter (``u_walk.u_access_arbiter``, ``iommu_walk_arbiter.sv`` line 51). After a grant from the masked half, context 4 then stays in the mask, so it goes ahead of the contexts above the last grant whenever it asks. After a grant from the unmasked half, context 4 is left out of the mask once and is served one grant later. Every context is still served within one pass over the others plus at most one extra grant to context 4, and a context asks for the walk cache at most twice per walk, so context 4 cannot keep the others waiting.
+Sign-off's mutant 9 inverts the second term of ``next_above`` for bit 4 alone in the walk-cache arbiter (``u_walk.u_access_arbiter``, ``iommu_round_robin.sv`` line 51). After a grant from the masked half, context 4 then stays in the mask, so it goes ahead of the contexts above the last grant whenever it asks. After a grant from the unmasked half, context 4 is left out of the mask once and is served one grant later. Every context is still served within one pass over the others plus at most one extra grant to context 4, and a context asks for the walk cache at most twice per walk, so context 4 cannot keep the others waiting.
 
 No test at the ports can tell this apart from the design. The Autunite-IOMMU specification says only that the walk engine serves the contexts in turn, without a starting point or an order within a turn, and the mutant still serves them in turn in that sense. The order of walk-cache accesses is also not visible at the ports, because every walk passes the read arbiter and the read queue before its address appears on ``m_axi_ar*``. A delay of one grant to one context shifts a walk by a few cycles, which is well inside the variation of the read latency. The mutant is therefore left standing, and the bars are met without it.
 
@@ -389,4 +458,4 @@ The documents leave these points open, and the testbench takes them as a user of
 Not covered
 -----------
 
-In test mode only the reset is run, and scan shift is left to the scan checks. The walk cache's choice of way and the walk engine's exact order of service are not specified, so they are judged by their results, their read counts and the rotation bound above. The relative order of answers to one context's waiting requests is free and is not checked, and no bound is placed on how long an answer waits for its slot. The protocol models' third case, the reuse of a context right after its last answer, has no directed step of its own. ``scan_out`` is not compared, because it carries the scan chains once they are inserted.
+In test mode only the reset is run, and scan shift is left to the scan checks. The walk cache's choice of way and the walk engine's exact order of service are not specified, so they are judged by their results, their read counts and the rotation bound above. The relative order of answers to one context's waiting requests is free and is not checked. The wait of an answer is bounded in the answer-bound step, and elsewhere only by the watchdog. The fill staging among Done contexts, which also rotates, has no directed step and is judged by its results. A copy of the RTL of commit 582e7b5 with the fill staging taken back to the lowest candidate, as at commit ad7a714, passes all twelve runs. The protocol models' third case, the reuse of a context right after its last answer, has no directed step of its own. ``scan_out`` is not compared, because it carries the scan chains once they are inserted.

@@ -179,6 +179,15 @@ module iommu_tb;
   longint       intake_full_cycles = 0;
   int           latency_max_seen = 0;
 
+  // Answer-bound step, bound 0 when not timed
+  int           answer_bound = 0;
+  int           answer_longest = 0;
+  longint       answer_longest_request = -1;
+  int           answers_late = 0;
+  longint       answer_late_first = -1;
+  longint       answer_late_last = -1;
+  longint       answer_first_serial = 0;
+
   // Hit window figures
   longint       window_count = 0;
   longint       window_first_edge = -1;
@@ -372,6 +381,25 @@ module iommu_tb;
     if (entry.expect_hit == 0 && latency < 28)
       fail($sformatf("tag %0d addr %h should miss the translation cache but took %0d cycles", rsp_tag,
                      entry.request.addr, latency));
+
+    // Answer bound
+    if (answer_bound > 0) begin
+      longint position = serial - answer_first_serial;
+      if (latency > answer_longest) begin
+        answer_longest         = latency;
+        answer_longest_request = position;
+      end
+      if (latency > answer_bound) begin
+        if (answers_late == 0)
+          fail($sformatf("request %0d of the stream (tag %0d addr %h, sent at edge %0d) answered after %0d cycles, bound %0d",
+                         position, rsp_tag, entry.request.addr, entry.request_edge, latency, answer_bound));
+        if (answer_late_first < 0 || position < answer_late_first)
+          answer_late_first = position;
+        if (position > answer_late_last)
+          answer_late_last = position;
+        answers_late++;
+      end
+    end
 
     // Check the hit window
     if (entry.in_window) begin
@@ -1907,8 +1935,7 @@ module iommu_tb;
 
   // Walks of two-level tables into regions without a walk-cache entry keep the walk cache busy from every
   // context. The engine serves its contexts in turn, so the leaf TCE of every walk must be read within the
-  // bound after its request. Answers are not timed here, because the pending entries are answered lowest
-  // first and a high entry can wait long under this load.
+  // bound after its request. The answers run times the answers.
   task automatic walks_in_turn(input int rounds, input int walks, input int bound);
     logic [43:0]     page;
     longint unsigned blocks[$];
@@ -2419,6 +2446,175 @@ module iommu_tb;
     end
     drain(4000);
     progress($sformatf("largest latency %0d cycles", latency_max_seen));
+
+    answer_bound_step();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Answer bound
+
+  localparam int PENDING_ENTRIES    = 64;
+  localparam int INTAKE_ENTRIES     = 8;
+  localparam int SWEEP_STEPS        = 256;
+  localparam int WALK_LEVEL_CYCLES  = 10;
+  localparam int PIPELINE_CYCLES    = 10;
+  localparam int BUSY_MARGIN_CYCLES = 60;
+
+  bit stream_running = 0;
+
+  // Walk, then one answer slot per pending entry and per intake entry ahead
+  function automatic int answer_wait_bound(input int depth, input int read_cycles, input int slot_cycles);
+    return depth * (read_cycles + WALK_LEVEL_CYCLES) + slot_cycles * (PENDING_ENTRIES + INTAKE_ENTRIES) +
+           PIPELINE_CYCLES;
+  endfunction
+
+  // Return read data a fixed time after the address handshake
+  function automatic void fixed_read_cycles(input int cycles);
+    memory.latency_min     = cycles - 1;
+    memory.latency_max     = cycles - 1;
+    memory.arready_percent = 100;
+  endfunction
+
+  // Send one request per cycle from bus 0
+  task automatic page_stream(input logic [43:0] page);
+    request_t request;
+    while (stream_running) begin
+      while (send_queue.size() >= 2)
+        step();
+      request.addr  = {8'h00, page, 12'(8 * random_below(512))};
+      request.rid   = {8'h00, 8'(random_below(256))};
+      request.tag   = '0;
+      request.len   = 12'd8;
+      request.write = chance(50);
+      send(request);
+    end
+  endtask
+
+  function automatic void time_answers(input int bound);
+    answer_bound           = bound;
+    answer_longest         = 0;
+    answer_longest_request = -1;
+    answers_late           = 0;
+    answer_late_first      = -1;
+    answer_late_last       = -1;
+    answer_first_serial    = next_serial;
+  endfunction
+
+  task automatic answer_summary(input string what);
+    if (answers_late > 0)
+      fail($sformatf("%s: %0d answers later than %0d cycles, among requests %0d to %0d, longest %0d (request %0d)",
+                     what, answers_late, answer_bound, answer_late_first, answer_late_last, answer_longest,
+                     answer_longest_request));
+    progress($sformatf("%s: %0d requests, longest answer %0d cycles (request %0d), bound %0d", what,
+                       next_serial - answer_first_serial, answer_longest, answer_longest_request, answer_bound));
+    answer_bound = 0;
+  endtask
+
+  // Stream to a page whose walk faults. The fault fills nothing, so the context stays Done and takes every
+  // later request.
+  task automatic fault_stream(input logic [43:0] page, input int cycles);
+    map_page(0, page, 2'b00, random_real_page());
+    fixed_read_cycles(20);
+    time_answers(answer_wait_bound(2, 20, 2));
+    stream_running = 1;
+    fork
+      page_stream(page);
+      begin
+        step_cycles(cycles);
+        stream_running = 0;
+      end
+    join
+    drain(8000);
+    answer_summary("fault stream");
+  endtask
+
+  // Stream with an invalidation of the endpoint during the first walk
+  task automatic invalidation_stream(input logic [43:0] page, input int kind);
+    string           what = kind == 0 ? "descriptor write" : (kind == 1 ? "INV_CMD 1" : "INV_CMD 4");
+    int              busy_bound = 4 * SWEEP_STEPS + BUSY_MARGIN_CYCLES;
+    longint unsigned block = leaf_block(0, page);
+    longint          stream_start;
+    longint          started;
+    logic [31:0]     value;
+    logic [1:0]      response;
+    memory.watch_block(block);
+    fixed_read_cycles(60);
+    if (kind == 0)
+      stage_descriptor(encode_descriptor(setup_descriptor[0]));
+    time_answers(answer_wait_bound(2, 60, 4));
+    stream_start   = edge_now;
+    stream_running = 1;
+    fork
+      page_stream(page);
+      begin
+        // Invalidate while the leaf read is outstanding
+        wait_address(block, 400);
+        case (kind)
+          0:       descriptor_command(0, encode_descriptor(setup_descriptor[0]), 0, response);
+          1:       invalidate(0, 0, '0, 0, response);
+          default: invalidate_all(-1, 0, response);
+        endcase
+        started = lite_b_edge;
+        progress($sformatf("%s B response %0d cycles into the stream, leaf read address at %0d", what,
+                           started - stream_start, memory.address_edge[block] - stream_start));
+
+        // Poll while the stream goes on. Past the bound the stream runs on to twice the bound, so that a
+        // failure shows how long INV_BUSY stays 1.
+        do
+          read_status(value);
+        while (value[1] && edge_now - started <= 2 * busy_bound);
+        if (value[1])
+          fail($sformatf("STATUS.INV_BUSY still 1 %0d cycles after the %s, bound %0d", edge_now - started, what,
+                         busy_bound));
+        else if (edge_now - started > busy_bound)
+          fail($sformatf("STATUS.INV_BUSY read 0 %0d cycles after the %s, bound %0d", edge_now - started, what,
+                         busy_bound));
+        else
+          progress($sformatf("INV_BUSY read 0 %0d cycles after the %s, bound %0d", edge_now - started, what,
+                             busy_bound));
+        stream_running = 0;
+      end
+    join
+    drain(8000);
+    wait_not_busy(6000);
+    memory.forget_blocks();
+    answer_summary(what);
+  endtask
+
+  task automatic answer_bound_step();
+    logic [43:0] page;
+
+    // Set up endpoint 0 alone, two levels behind bus 0
+    progress("answer bound: core reset, endpoint 00 with two levels behind bus 00");
+    hold_core_reset(4);
+    wait_ready(2000);
+    setup_descriptor[0].valid         = 1;
+    setup_descriptor[0].depth         = 3'd2;
+    setup_descriptor[0].base          = next_table_page[0];
+    setup_descriptor[0].key_rid       = '0;
+    setup_descriptor[0].key_mask      = 16'hffff;
+    setup_descriptor[0].bypass_enable = 0;
+    next_table_page[0]++;
+    write_routing(0, 32'h1);
+    write_descriptor_idle(0, encode_descriptor(setup_descriptor[0]));
+    response_limit = 10000;
+
+    // Pick a fault page outside the region of page 12658
+    do
+      page = 44'(random_below(1 << 18));
+    while (page[17:9] == 9'h093);
+    progress($sformatf("one request per cycle to page %h, whose walk faults", page));
+    fault_stream(page, 4000);
+
+    // Run each invalidation on page 12658. The page is invalidated between rounds, so that each round starts
+    // with a miss.
+    map_page(0, 44'h12658, 2'b11, random_real_page());
+    for (int kind = 0; kind < 3; kind++) begin
+      if (kind > 0)
+        invalidate_idle(1, 0, 44'h12658);
+      progress("one request per cycle to page 12658, endpoint invalidated during the walk");
+      invalidation_stream(44'h12658, kind);
+    end
   endtask
 
   // 7. Invalidations against responses, walks and merges
@@ -3825,7 +4021,7 @@ module iommu_tb;
       "keys":         begin max_edges = 30000; test_keys(); end
       "overload":     begin max_edges = 60000; test_overload(); end
       "tables":       begin max_edges = 160000; test_tables(); end
-      "answers":      begin max_edges = 30000; test_answers(); end
+      "answers":      begin max_edges = 40000; test_answers(); end
       "invalidate":   begin max_edges = 90000; test_invalidate(); end
       "resets":       begin max_edges = 60000; test_resets(); end
       "backpressure": begin max_edges = 30000; test_backpressure(); end
