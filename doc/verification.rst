@@ -290,7 +290,7 @@ The kit's models of the clock-gate and multiplexer cells read their inputs throu
 Results
 -------
 
-The runs below are from ``tests/run_bench.sh`` on the RTL of release 2.0, with invalidate all (``MISS_CONTEXTS`` 16), each a single Verilator run. All twelve together take about 8 seconds, of which the ``tables`` run with its 117 descriptor writes takes more than a quarter.
+The runs below are from sign-off's bench check (``make signoff-function``) on the RTL of commit dd10083 (``MISS_CONTEXTS`` 16), each a single Verilator run, with the CPU time that Verilator reports. A flow run of 8 threads shared the machine. All twelve together took 28.4 s of CPU time, against sign-off's 40 s, and the ``tables`` run with its 117 descriptor writes takes more than a quarter.
 
 .. list-table::
    :header-rows: 1
@@ -298,59 +298,59 @@ The runs below are from ``tests/run_bench.sh`` on the RTL of release 2.0, with i
    * - Run
      - Result
      - Cycles
-     - Time (s)
+     - CPU time (s)
    * - ``workload``
      - pass
-     - 23,711
-     - 0.7
+     - 23,573
+     - 1.7
    * - ``streams``
      - pass
      - 13,746
-     - 0.3
+     - 1.1
    * - ``keys``
      - pass
-     - 12,080
-     - 0.3
+     - 12,188
+     - 0.9
    * - ``overload``
      - pass
-     - 24,852
-     - 0.5
+     - 24,398
+     - 1.8
    * - ``tables``
      - pass
-     - 110,496
-     - 2.4
+     - 110,614
+     - 8.0
    * - ``answers``
      - pass
-     - 19,325
-     - 0.5
+     - 27,540
+     - 2.4
    * - ``invalidate``
      - pass
-     - 52,314
-     - 1.1
+     - 52,292
+     - 4.7
    * - ``resets``
      - pass
-     - 40,046
-     - 0.8
+     - 39,795
+     - 2.4
    * - ``backpressure``
      - pass
-     - 16,313
-     - 0.4
+     - 16,451
+     - 1.3
    * - ``faults``
      - pass
-     - 17,859
-     - 0.4
+     - 17,906
+     - 1.2
    * - ``mixed``
      - pass
-     - 15,853
-     - 0.4
+     - 15,312
+     - 1.0
    * - ``caches``
      - pass
-     - 21,673
-     - 0.5
+     - 21,683
+     - 1.8
 
 The ``workload`` run gives ``hits_per_kcycle`` 1000 and ``hit_latency_cycles`` 5. Every run also passes with two other seeds, made by putting 2 or 3 in front of its seed (``+seed=21`` and ``+seed=31`` for ``workload``).
 
-Sign-off's function checks (design, bench, coverage and mutants, with the default mutant draw) were run on the twelve runs of ``tests/cases/bench_runs.txt`` with the RTL of release 1.1, which the table gives. On the RTL with invalidate all they gave 99.4% of lines, 98.8% of branches and the same mutant counts (run 019).
+Sign-off's function checks (design, bench, coverage and mutants, with the default mutant draw) were run on the twelve runs with the RTL of commit dd10083, which the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +362,7 @@ Sign-off's function checks (design, bench, coverage and mutants, with the defaul
      - 99.4%
      - 90%
    * - Branch coverage
-     - 99.0%
+     - 98.8%
      - 90%
    * - Mutants, all modules
      - 29 of 30 caught
@@ -371,7 +371,7 @@ Sign-off's function checks (design, bench, coverage and mutants, with the defaul
      - 20 of 20 caught
      - 14 of 20
    * - Run time of all runs
-     - 11.9 s
+     - 28.4 s
      - 40 s
 
 The design description must give ``scan_clk`` a ``period_ns`` of 10.0, because the ``resets`` run applies 10 ns to it. In the run above it still had none, and the bench check failed on that item alone. With 10.0 in a copy of the design description, all 17 items of the bench check passed. The five uncovered branches are three default arms of case statements and the waiting arms of the invalidation and context state machines.
@@ -394,11 +394,11 @@ The four-state check passes on the RTL of release 2.0 as it did on that of relea
 Surviving mutants
 -----------------
 
-Sign-off's mutant 9 inverts the second term of ``next_above`` for bit 4 alone in the walk-cache arbiter (``u_walk.u_access_arbiter``, ``iommu_round_robin.sv`` line 51). After a grant from the masked half, context 4 then stays in the mask, so it goes ahead of the contexts above the last grant whenever it asks. After a grant from the unmasked half, context 4 is left out of the mask once and is served one grant later. Every context is still served within one pass over the others plus at most one extra grant to context 4, and a context asks for the walk cache at most twice per walk, so context 4 cannot keep the others waiting.
+Sign-off's mutant 10 inverts the second term of ``next_above`` for bit 4 alone in the walk-cache arbiter (``u_walk.u_access_arbiter``, ``iommu_round_robin.sv`` line 51). After a grant from the masked half, context 4 then stays in the mask, so it goes ahead of the contexts above the last grant whenever it asks. After a grant from the unmasked half, context 4 is left out of the mask once and is served one grant later. Every context is still served within one pass over the others plus at most one extra grant to context 4, and a context asks for the walk cache at most twice per walk, so context 4 cannot keep the others waiting.
 
 No test at the ports can tell this apart from the design. The Autunite-IOMMU specification says only that the walk engine serves the contexts in turn, without a starting point or an order within a turn, and the mutant still serves them in turn in that sense. The order of walk-cache accesses is also not visible at the ports, because every walk passes the read arbiter and the read queue before its address appears on ``m_axi_ar*``. A delay of one grant to one context shifts a walk by a few cycles, which is well inside the variation of the read latency. The mutant is therefore left standing, and the bars are met without it.
 
-The arbiter carries an assertion that compares each grant with a plain model of the rotation, which keeps the index of the last grant. With the change of mutant 9 made by hand in the RTL, 11 of the 12 bench runs fail on that assertion (in ``u_walk.u_issue_arbiter`` and ``u_walk.u_access_arbiter``), and all 12 pass on the design. Sign-off's mutant check still finds mutant 9 surviving, because it mutates the synthesized netlist, where the assertion and its model are absent. The model is kept out of synthesis (``ifndef SYNTHESIS``), so that the netlist is byte for byte the one synthesized without it. Mutant 9 therefore stays listed here as a weakness of the port-level bench: no test at the ports tells it apart.
+The arbiter carries an assertion that compares each grant with a plain model of the rotation, which keeps the index of the last grant. With the same change made by hand in the RTL of release 1.1, where the arbiter served the walk engine alone, 11 of the 12 bench runs failed on that assertion (in ``u_walk.u_issue_arbiter`` and ``u_walk.u_access_arbiter``), and all 12 passed on the design. This trial was not repeated on the current RTL. Sign-off's mutant check still finds mutant 10 surviving, because it mutates the synthesized netlist, where the assertion and its model are absent. The model is kept out of synthesis (``ifndef SYNTHESIS``), so that the netlist is byte for byte the one synthesized without it. Mutant 10 therefore stays listed here as a weakness of the port-level bench: no test at the ports tells it apart.
 
 Invalidate-all cases (added in release 1.2)
 -------------------------------------------
