@@ -191,5 +191,5 @@ The plan of release 2.0 (invalidate all folded into the RTL, and spare cells in 
    * - R21
      - The spares use up the cell check's margin. The 61,952 standard cells of run 016 and 1,824 spares make 63,776 against the limit of 63,800 (58,000 planned and 10%), so a few more closure buffers fail the check.
      - serious
-     - The cell check counts the block without spares against the planned size and the spares against their list, and reports both. The spares count in the SLVT share, which is also reported without them. The planned size of release 2.0 follows its larger synthesized netlist (Autunite-IOMMU specification, Size).
-     - the cell check in the builds of release 2.0 (runs 023 and 028), with both counts in the run record and the README
+     - The cell check counts the block without spares against the planned cells of the limits (48,000, with 10%) and the spares against their list, and reports both. The spares count in the SLVT share, which is also reported without them. The block misses the size target with and without the spares (Autunite-IOMMU specification, Size).
+     - the cell check in the build of run 029, with both counts in the run record and the README

@@ -86,6 +86,49 @@ foreach mode $modes {
   }
 }
 puts ""
+paragraph "Clock trees. Insertion delay from each clock pin to the block's flip-flop clock pins in\
+  func mode, taken midway between the early and late arrival, derates included; the clock gates\
+  and SRAM macros are left out. The offset is the cfg_clk mean less the core_clk mean."
+puts "corner   clock     registers  min / mean / max (ps)       earliest early  latest late (ps)"
+set domains {}
+foreach corner $corners {
+  foreach line [read_lines $work/domains_$corner.txt] {
+    switch [lindex $line 0] {
+      tree {
+        lassign $line kind line_corner clock count low mean high early late
+        dict set domains $corner $clock $mean
+        puts [format "%-8s %-9s %9d  %7.2f / %7.2f / %7.2f  %14.2f  %16.2f" $line_corner $clock $count $low $mean $high $early $late]
+      }
+      paths {
+        lassign $line kind line_corner from to setup hold
+        dict set domains $corner $from-$to [list $setup $hold]
+      }
+      default {
+        puts stderr "views: unread line in $work/domains_$corner.txt: $line"
+        exit 1
+      }
+    }
+  }
+}
+puts ""
+foreach corner $corners {
+  puts [format "%-8s cfg_clk offset %+.2f ps" $corner \
+    [expr {[dict get $domains $corner cfg_clk] - [dict get $domains $corner core_clk]}]]
+}
+puts ""
+paragraph "Pin skew between core_clk and cfg_clk. The block times the paths between the two domains\
+  as synchronous paths from the edges at its pins, so their worst slack is the skew that the chip\
+  may leave between the two clock pins. A cfg_clk edge that arrives later than the core_clk edge takes from the hold\
+  slack of core_clk to cfg_clk paths and from the setup slack of cfg_clk to core_clk paths; an\
+  earlier one takes from the other two. Worst slack of register-to-register paths in func mode, in ps:"
+puts "corner   core->cfg setup  core->cfg hold  cfg->core setup  cfg->core hold  cfg_clk later, max  cfg_clk earlier, max"
+foreach corner $corners {
+  lassign [dict get $domains $corner core_clk-cfg_clk] core_setup core_hold
+  lassign [dict get $domains $corner cfg_clk-core_clk] cfg_setup cfg_hold
+  puts [format "%-8s %15.2f %15.2f %16.2f %15.2f %17.2f %20.2f" $corner $core_setup $core_hold $cfg_setup $cfg_hold \
+    [expr {min($core_hold, $cfg_setup)}] [expr {min($core_setup, $cfg_hold)}]]
+}
+puts ""
 paragraph "Ports without arcs. Ports held constant in a mode (by case analysis, or outputs tied inside the block), inputs whose fanout reaches no\
   timing check, and outputs that no clock launches (constant outputs) carry only their direction\
   and capacitance:"

@@ -81,3 +81,61 @@ dict for {pin count} $references {
 }
 close $stream
 puts "views: wrote $output, [dict size $references] reference pins"
+
+# Record the two clock trees and the paths between them
+# The Liberty models hold port paths only, so a skew between the core_clk and
+# cfg_clk pins is checked against these figures, not by chip timing.
+proc register_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+# Leave out the port paths that the clocks also time, such as core_rst_n
+# into cfg_clk registers, whose launch is at the chip and not at a clock pin.
+proc domain_slack {from to delay} {
+  set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
+    -group_path_count 5000 -endpoint_path_count 50 -sort_by_slack]
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {[string first / $start] >= 0 && [string first / $end] >= 0} {
+      set slack [get_property $path slack]
+      puts [format "views: worst %s path from %s to %s: %.2f ps, %s to %s" $delay $from $to $slack $start $end]
+      return $slack
+    }
+  }
+  puts "views: FAIL: no $delay register path from $from to $to among [llength $paths]"
+  flush stdout
+  exit 1
+}
+
+if {$mode eq "func"} {
+  set stream [open $work/domains_$corner.txt w]
+  foreach clock {core_clk cfg_clk} {
+    set middles {}
+    set earlies {}
+    set lates {}
+    foreach {early late} [register_arrivals $clock] {
+      lappend earlies $early
+      lappend lates $late
+      lappend middles [expr {($early + $late) / 2.0}]
+    }
+    set count [llength $middles]
+    set mean [expr {[tcl::mathop::+ {*}$middles] / $count}]
+    puts $stream [format "tree %s %s %d %.2f %.2f %.2f %.2f %.2f" $corner $clock $count \
+      [tcl::mathfunc::min {*}$middles] $mean [tcl::mathfunc::max {*}$middles] \
+      [tcl::mathfunc::min {*}$earlies] [tcl::mathfunc::max {*}$lates]]
+  }
+  foreach {from to} {core_clk cfg_clk cfg_clk core_clk} {
+    puts $stream [format "paths %s %s %s %.2f %.2f" $corner $from $to \
+      [domain_slack $from $to max] [domain_slack $from $to min]]
+  }
+  close $stream
+  puts "views: wrote $work/domains_$corner.txt"
+}
