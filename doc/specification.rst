@@ -160,11 +160,25 @@ The lengths follow from the handshake. The cfg domain samples ``core_rst_n`` onl
 Size
 ----
 
-The first synthesis, at 24 contexts, gave 62,391 cells, well above the 48,000 placed instances that the block was planned at. ``MISS_CONTEXTS`` is therefore set to 16, the smallest accepted count, which gave 53,508 cells (7,005 um2 of standard cells beside 8,096 um2 of macros) and 53,737 placed standard cells after repair (runs 002 and 005 in the runs table). The planned size is corrected to about 56,000 instances once the clock tree and hold repair are added, and to about 58,000 instances for closure. The closure adds chains of late clock buffers ahead of the registers of the merge-or-allocate decision (Clocks and modes) and hold buffers for a hold margin of 8 ps after routing, where 5 ps had left the design 1.1 ps short. At global route the late clocking added about 480 cells over run 012 (65,611 cells), and an 8 ps hold margin needed about 900 buffers on the final database of run 012. The closing build placed 61,952 standard cells (run 016). The largest units are the miss contexts with their comparators, the replacement state (1,024 valid bits and 768 pseudo-LRU bits with their per-set update logic), the pending buffer and the walk engine's per-context slots.
+The block is planned at about 48,000 instances plus the eight SRAM macros, with ``MISS_CONTEXTS`` accepted from 16 to 32. The limits give the planned cells as 48,000, and the cell check holds the placed standard cells without the spares to that figure with 10% for "about", which is 52,800 (checks documentation, Cell check). The spares are counted apart, against their list (Spare cells).
 
-Release 2.0 adds the spare cells (Spare cells), 96 groups of 19 cells, or 1,824 spare cells. Counted with the block, they would use up all of the 10% that the cell check allows above the planned size, because the 61,952 standard cells of run 016 and 1,824 spares make 63,776 against a limit of 63,800. The cell check therefore reports two counts. The block without its spares is held to the planned size with the 10% margin, and the spares are counted against their list (``build/flow/spares.txt``), which they must match cell for cell.
+The block misses this target. ``MISS_CONTEXTS`` is 16, the smallest accepted count, and the first synthesis at 24 contexts gave 62,391 cells (run 002 in the runs table). The largest units are the miss contexts with their comparators, the replacement state (1,024 valid bits and 768 pseudo-LRU bits with their per-set update logic), the pending buffer and the walk engine's per-context slots. The layout then adds scan, the port buffers, the clock trees, the late clock buffers of the merge-or-allocate decision (Clocks and modes), the hold buffers and the spares.
 
-Synthesis of the release 2.0 RTL, with the script and settings of release 1.1, gives 54,661 cells against 53,780, or 881 more, where the release 1.2 patch had needed 36 cells by hand, because ABC maps the changed invalidation logic and the logic around it differently. The closure then clocks 1,837 registers late against 1,041 (runs 021 and 018), since the new netlist starts placement further from timing, and the working build of release 2.0 ended with 64,218 standard cells besides its spares (run 021). The planned size of release 2.0 is therefore raised by the growth of the synthesized netlist, from 58,000 to about 59,000 instances, which gives the cell check a limit of 64,900. Held to the planned size of release 1.1, the block would be 10.7% over it. The signed-off build of release 2.0 placed 64,677 standard cells besides its spares (+9.6%, run 028). On the way, keeping the clock multiplexers at their ports changed the tree enough that the clock stage placed 2,631 hold buffers against 1,239, and the block came out 10.9% over (run 024); the closing stages then repaired hold with the kit's delay cells and 6 ps margins (the flow notes).
+.. list-table:: Measured sizes, run 029
+   :header-rows: 1
+
+   * - Netlist
+     - Instances
+     - Against 48,000
+   * - Synthesized
+     - 54,199
+     - +12.9%
+   * - Routed, standard cells without the spares
+     - 58,879
+     - +22.7%
+   * - Routed, standard cells with the 1,824 spares
+     - 60,703
+     - +26.5%
 
 Floorplan
 ---------
