@@ -3,7 +3,7 @@ Autunite-IOMMU integration notes
 
 Autunite-IOMMU (``iommu``) is a hard block of the host bridge, one for each PCIe Gen5 x16 stack, and the processor carries eight copies. It is built on ASAP7 with the reduced M1 to M7 stack and runs at 1.0 GHz. This page gives what you need to place, feed, clock, reset and test it. The ports and their protocols are in the Autunite-IOMMU interface, and the timing constraints in Autunite-IOMMU constraints.
 
-Every measured figure here comes from the routed design of run 016 in the runs table, the build of release 1.0, which is signed off with nothing open. Release 2.0 adds invalidate all in the RTL and spare cells in the layout, and keeps the outline, the pins and the power grid given here. Figures that rest on the typical-only SRAM timing views or on the estimated macro power are marked as estimates.
+The layout handed over is that of release 2.1, built in run 029 of the runs table. Every layout since release 1.0 (run 016) keeps the outline, the pins, the supply straps and the bumps given here. The clock figures are those of run 029. The tables of IR drop, scan chains and power give the figures of run 016, as their captions say. Figures that rest on the typical-only SRAM timing views or on the estimated macro power are marked as estimates.
 
 Outline
 -------
@@ -182,62 +182,79 @@ Clocks
      - 10000
      - shift
 
-``core_clk`` and ``cfg_clk`` must come from one source. You make ``cfg_clk`` by dividing ``core_clk`` by two outside the block, with their rising edges aligned at the block's pins. The block times every path between the two domains as an ordinary synchronous path and has no synchronizer between them. The Liberty models hold only the paths that start or end at a port, so chip timing with them does not see a skew between the two clock pins. Any such skew is taken from the margin of the block's own paths between the domains. Inside the block, two clock multiplexers pass ``scan_clk`` to both trees when ``test_mode`` is 1.
+``core_clk`` and ``cfg_clk`` must come from one source. You make ``cfg_clk`` by dividing ``core_clk`` by two outside the block, with their rising edges aligned at the block's pins. The block times every path between the two domains as an ordinary synchronous path and has no synchronizer between them. The Liberty models hold only the paths that start or end at a port, so chip timing with them does not see a skew between the two clock pins. Any such skew is taken from the margin of the block's own paths between the domains, and must stay within the figures under Pin skew below. Inside the block, two clock multiplexers pass ``scan_clk`` to both trees when ``test_mode`` is 1.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The insertion delay runs from the clock pin to each register's clock pin, taken midway between the early and late arrival, derates included. The clock-gate cells and the macros are left out of the register counts. The figures come from the clock reports of run 016 (``build/flow/reports/9_eco_clock.rpt`` for the slow and fast corners, ``9_eco_typical_clock.rpt`` for the typical corner).
+The insertion delay runs from the clock pin to each flip-flop's clock pin in func mode, taken midway between the early and late arrival, with the constraints' ``BUFx2`` driver on the clock pin and derates included. The clock-gate cells and the macros are left out. ``make views`` measures it in each corner's session and writes it to the notes of the views (``views/README.txt``). The figures below are those of run 029.
 
-.. list-table:: Insertion delay, run 016
+.. list-table:: Insertion delay, run 029
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Registers
+     - Flip-flops
      - Minimum / mean / maximum (ps)
-     - Skew (ps)
-     - Port registers, furthest from the mean (ps)
    * - ``core_clk``
      - slow
-     - 10,405
-     - 292.3 / 335.9 / 386.1
-     - 93.8
-     - 37.3
+     - 10,484
+     - 256.8 / 292.3 / 318.1
    * - ``core_clk``
      - typical
-     - 10,405
-     - 220.1 / 253.2 / 289.4
-     - 69.3
-     - 28.7
+     - 10,484
+     - 196.2 / 224.7 / 245.1
    * - ``core_clk``
      - fast
-     - 10,405
-     - 182.2 / 209.9 / 241.1
-     - 58.8
-     - 23.9
+     - 10,484
+     - 165.0 / 189.6 / 207.5
    * - ``cfg_clk``
      - slow
      - 103
-     - 324.3 / 329.0 / 344.8
-     - 20.5
-     - 15.8
+     - 296.4 / 303.2 / 307.7
    * - ``cfg_clk``
      - typical
      - 103
-     - 244.6 / 248.8 / 261.7
+     - 227.6 / 233.0 / 237.7
+   * - ``cfg_clk``
+     - fast
+     - 103
+     - 190.2 / 194.8 / 199.9
+
+Balance the chip's clock against the mean insertion delay of each corner. The ``cfg_clk`` tree is delayed at its root to meet the ``core_clk`` tree. Its mean is 10.9, 8.3 and 5.1 ps later than that of ``core_clk`` at the slow, typical and fast corners. The spread of ``core_clk`` includes the registers that the clock stage clocks late on purpose (specification, Clocks and modes).
+
+Pin skew
+~~~~~~~~
+
+The paths between the two domains (the configuration handshake, the table and invalidation command registers and the read data they return) are timed inside the block from rising edges that coincide at the two clock pins. A skew between the pins is therefore taken from their slack. A ``cfg_clk`` edge that reaches its pin later than the ``core_clk`` edge takes from the hold slack of the paths from ``core_clk`` to ``cfg_clk`` and from the setup slack of the paths from ``cfg_clk`` to ``core_clk``. An earlier one takes from the other two. ``make views`` measures the worst slack of the register paths in each direction at each corner, with the block's derates and uncertainty, and writes it to the views' notes. Keep the skew between the two pins within these figures (run 029):
+
+.. list-table:: Slack between the domains and allowed pin skew, run 029 (ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` to ``cfg_clk``, setup / hold
+     - ``cfg_clk`` to ``core_clk``, setup / hold
+     - ``cfg_clk`` later by at most
+     - ``cfg_clk`` earlier by at most
+   * - slow
+     - 598.7 / 27.7
+     - 347.7 / 89.7
+     - 27.7
+     - 89.7
+   * - typical
+     - 708.5 / 17.1
+     - 522.3 / 56.8
      - 17.1
-     - 12.9
-   * - ``cfg_clk``
-     - fast
-     - 103
-     - 201.3 / 205.4 / 216.7
-     - 15.5
-     - 11.3
+     - 56.8
+   * - fast
+     - 767.9 / 6.9
+     - 623.2 / 33.9
+     - 6.9
+     - 33.9
 
-Balance the chip's clock against the mean insertion delay of each corner. The ``cfg_clk`` tree is delayed at its root to meet the ``core_clk`` tree, and the two means are within 7 ps of each other at every corner. The spread of ``core_clk`` includes the registers that the clock stage clocks late on purpose (specification, Clocks and modes). Sign-off gives the mean ``scan_clk`` arrival in shift mode as 382.6, 286.2 and 235.4 ps at the slow, typical and fast corners.
+The hold paths that bind run from ``u_cfg.u_core.response_data`` to ``u_cfg.u_port.s_axil_rdata`` (``cfg_clk`` later) and from ``u_cfg.u_port.request_data`` to the staging registers of ``u_cfg.u_core`` (``cfg_clk`` earlier). At the fast corner a ``cfg_clk`` edge may thus arrive at most 6.9 ps after the ``core_clk`` edge.
 
-The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. After the clock tree is built, the constraints name the register whose clock arrives nearest the mean as the reference pin of every input and output delay. A ``core_clk`` budget at the slow corner therefore starts about 335.9 ps after the edge at the ``core_clk`` pin. The 1,255 registers at the ``core_clk`` ports lie within 37.3 ps of that mean, against sign-off's port skew limit of 50 ps.
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. After the clock tree is built, the constraints name the register whose clock arrives nearest the mean as the reference pin of every input and output delay. A ``core_clk`` budget at the slow corner therefore starts about 292.3 ps after the edge at the ``core_clk`` pin (run 029). Sign-off's clock check holds the 1,254 registers at the ``core_clk`` ports within 50 ps of that mean (port skew), and the README gives the figure of the release.
 
 Port budgets
 ------------
@@ -426,29 +443,7 @@ The arcs carry the block's derated timing, 0.95 early and 1.05 late, and 0.90 an
 
 The shift models time every port against ``scan_clk``, as the shift constraints do. In shift mode every clock gate has SE held at 1, and OpenSTA passes no clock edge through such a gate because of the condition on its GCLK arc in the kit's Liberty. The models were characterized, and the sign-off timing and the model check time the block, with that condition removed from a copy of the SEQ library. If you time the flat netlist in shift mode with the kit's Liberty as it stands, the registers behind the clock gates go untimed.
 
-Insertion delay from the clock-tree arcs, at a 25 ps transition at the clock pin, earliest early and latest late arrival at the register clock pins, derates included (views of run 017):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode, clock
-     - Slow, early / late (ps)
-     - Typical, early / late (ps)
-     - Fast, early / late (ps)
-   * - func, ``core_clk``
-     - 234.1 / 377.7
-     - 181.0 / 289.7
-     - 152.3 / 246.1
-   * - func, ``cfg_clk``
-     - 277.3 / 339.3
-     - 214.1 / 262.0
-     - 179.2 / 220.2
-   * - shift, ``scan_clk``
-     - 312.1 / 465.6
-     - 232.9 / 347.9
-     - 189.7 / 288.0
-
-The early figure is the earliest arrival of any register of the clock, the late figure the latest, so the span includes the registers that the clock stage clocks late on purpose. These arcs are measured at the pin, without a driver; the release 1.0 models held the SDC's ``BUFx2`` delay in them as well (about 33 ps on ``core_clk`` and 23 ps on ``cfg_clk`` at typical).
+Each model pair holds clock-tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) from each clock pin to the earliest and latest register clock pin of that clock, derates included, as tables of the transition at the clock pin. They are measured at the pin, without a driver, so they read a little below the insertion delays under Clocks, which include the constraints' ``BUFx2``. The span includes the registers that the clock stage clocks late on purpose.
 
 ``make check-model`` compares every port's setup and hold slack, for a rising and a falling transition, between the model pair and the flat timing of the netlist and the extraction under the resolved SDCs, at the three corners in both modes, once with the SDC's ``BUFx2`` drivers and 10 fF loads and once with ``BUFx4`` drivers and 4 fF loads on both sides. The tolerance is 5 ps (checks documentation, Timing-model check). The worst difference was 3.59 ps, on the setup of ``rsp_tag[7]`` in func mode at the typical corner with the ``BUFx2`` drivers (``make check-model`` of runs 017 and 018, and the same on the run 016 database before it); the shift mode stayed within 2.1 ps. A Liberty pin holds its port net as one lumped capacitance, so your driver sees the whole net at once, where in the flat timing the net's resistance hides part of it. On the ``core_clk`` port net (10.3 fF, mostly wire) a ``BUFx2`` is about 3.3 ps slower into the lumped load, so the model clocks the block that much later: input setup and output hold of the ``core_clk`` ports are up to 3.3 ps optimistic and input hold and output setup as much pessimistic. A stronger clock driver shrinks the gap (2.9 ps with ``BUFx4``). Keep that margin at chip level or time the ports flat. From release 2.0 the clock multiplexers stand beside their ports on the north edge, so the ``core_clk`` port net is short and the multiplexer drives the long wire inside the block, where the model's arcs hold it; the worst difference of the release 2.0 models was 2.02 ps (input hold, func mode, slow corner, run 027's views, which the clean build of run 028 rebuilt equal).
 
@@ -466,42 +461,42 @@ Each ``iommu_MODE_CORNER.sdc`` holds the clocks, the uncertainty, the case analy
      - Reference pin
    * - func, slow
      - 242 (``cfg_clk``)
-     - 305.79 / 352.08
-     - ``u_cfg.u_port.s_axil_rdata[4]$_SDFF_PN0_/CLK``
+     - 282.26 / 324.50
+     - ``u_cfg.u_port.request_data[6]$_DFF_P_/CLK``
    * - func, slow
      - 1,116 (``core_clk``)
-     - 311.93 / 359.89
-     - ``u_replace.g_set[183].order[2]$_DFFE_PP_/CLK``
+     - 270.15 / 314.49
+     - ``u_miss.g_context[4].page[6]$_DFF_P_/CLK``
    * - func, typical
      - 242 (``cfg_clk``)
-     - 231.91 / 265.65
-     - ``u_cfg.u_port.s_axil_rdata[4]$_SDFF_PN0_/CLK``
+     - 216.59 / 249.24
+     - ``u_cfg.u_port.s_axil_rdata[28]$_SDFF_PN0_/CLK``
    * - func, typical
      - 1,116 (``core_clk``)
-     - 235.50 / 270.92
-     - ``u_pending.valid[57]$_SDFF_PN0_/CLK``
+     - 208.79 / 240.53
+     - ``u_pending.g_entry[20].fault[1]$_SDFFE_PP0P_/CLK``
    * - func, fast
      - 242 (``cfg_clk``)
-     - 191.73 / 219.22
-     - ``u_cfg.u_port.s_axil_rdata[0]$_SDFF_PN0_/CLK``
+     - 181.89 / 207.83
+     - ``u_cfg.u_port.request_data[31]$_DFF_P_/CLK``
    * - func, fast
      - 1,116 (``core_clk``)
-     - 194.29 / 225.52
-     - ``u_walk.g_slot[10].u_slot.table_page[16]$_DFF_P_/CLK``
+     - 175.18 / 204.10
+     - ``u_walk.g_slot[11].u_slot.base[22]$_DFF_P_/CLK``
    * - shift, slow
      - 1,360 (``scan_clk``)
-     - 355.02 / 410.24
-     - ``u_walk.opening_base[2]$_DFF_P_/CLK``
+     - 288.33 / 331.74
+     - ``u_lookup.p2_addr[22]$_DFF_P_/CLK``
    * - shift, typical
      - 1,360 (``scan_clk``)
-     - 266.38 / 306.12
-     - ``u_pending.valid[57]$_SDFF_PN0_/CLK``
+     - 220.70 / 253.83
+     - ``u_replace.g_set[52].valid[2]$_DFFE_PP_/CLK``
    * - shift, fast
      - 1,360 (``scan_clk``)
-     - 219.19 / 251.59
-     - ``u_miss.g_context[12].count[1]$_SDFF_PP0_/CLK``
+     - 184.43 / 213.99
+     - ``u_walk.g_slot[11].u_slot.base[1]$_DFF_P_/CLK``
 
-These are the registers that the sign-off run of run 016 named in its own written constraints (``effective.sdc`` of each mode and corner), the same at all six. The arrivals are those of the flat timing with the SDC's ``BUFx2`` on the clock pin; with another clock driver they move, and ``make check-model`` measures them again for its second case.
+These are the registers that ``make views`` named for run 029's database, and ``views/README.txt`` lists them for the views it was built with. The arrivals are those of the flat timing with the SDC's ``BUFx2`` on the clock pin; with another clock driver they move, and ``make check-model`` measures them again for its second case.
 
 Rebuilding the block
 --------------------
