@@ -171,7 +171,7 @@ The block misses this target. ``MISS_CONTEXTS`` is 16, the smallest accepted cou
      - Instances
      - Against 48,000
    * - Synthesized
-     - 54,199
+     - 54,191
      - +12.9%
    * - Routed, standard cells without the spares
      - 58,879

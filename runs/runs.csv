@@ -40,3 +40,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 025-release-2.0-trial-clock-stage,cts,-52.1,-29125.5,4.6,,,9525,69572
 027-release-2.0-eco-hold-6ps,sign-off,11.6,0.0,4.3,0,0,9581,71221
 028-release-2.0-clean-7738eec,sign-off,11.6,0.0,4.3,0,0,9581,71221
+029-release-2.1-clock-stage,cts,11.3,0.0,4.1,,,9133,64618
+029-release-2.1-global-route,global route,-31.9,-342.6,4.4,0,,9153,64840
+029-release-2.1-detail-route,detailed route,-23.5,-280.5,-2.6,0,0,9153,64840
+029-release-2.1-signoff,sign-off,17.6,0.0,2.2,0,0,9201,65423

@@ -1,19 +1,19 @@
 name,figure,value
-iommu,bench_cycles,23711
+iommu,bench_cycles,23573
 iommu,bench_hit_latency_cycles,5
 iommu,bench_hits_per_kcycle,1000
-iommu,cell_area_um2,9443.47
+iommu,cell_area_um2,9062.83
 iommu,core_area_um2,29841.2
 iommu,die_area_um2,31384.6
 iommu,excepted_endpoints,0
 iommu,exceptions,4
-iommu,hold_slack_ns,0.004279
+iommu,hold_slack_ns,0.002232
 iommu,period_ns,1
-iommu,power_mw,70.8311
-iommu,setup_slack_ns,0.011551
-iommu,synth_cells,54653
-iommu,timed_endpoints,44118
-iommu,wire_length_um,510558
+iommu,power_mw,65.0927
+iommu,setup_slack_ns,0.017551
+iommu,synth_cells,54191
+iommu,timed_endpoints,44430
+iommu,wire_length_um,512572
 iommu_inv_all,bench_cycles,23711
 iommu_inv_all,bench_hit_latency_cycles,5
 iommu_inv_all,bench_hits_per_kcycle,1000
