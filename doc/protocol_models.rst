@@ -6,7 +6,7 @@ The fill, merge and invalidation rules of the translation cache are checked with
 Running the models
 ------------------
 
-You need the Debian package ``rumur`` and gcc. The make targets generate each checker, compile it with ``gcc -O2 -mcx16`` and run it on 4 threads. They print one line per step and keep the checker, its C source and its log under ``build/protocol``. A run that reports an error, cannot be built or runs past 600 s fails the target.
+You need the Debian package ``rumur`` and gcc. The make targets generate each checker, compile it with ``gcc -O2 -mcx16`` and run it on 4 threads. They print one line per step and keep the checker, its C source and its log under ``build/protocol``. A run that reports an error, cannot be built or runs past 300 s fails the target.
 
 .. list-table::
    :header-rows: 1
@@ -16,10 +16,10 @@ You need the Debian package ``rumur`` and gcc. The make targets generate each ch
      - Wall time
    * - ``make model``
      - The pipeline model and the message model, each in two configurations. Each run must end with "No error found".
-     - about 12 minutes
+     - about 8 minutes
    * - ``make model-faults``
      - Twenty-one broken variants. Each must report its own error, or the target fails.
-     - about 12 minutes
+     - about 6 minutes
 
 A broken variant is the model with its ``FAULT`` constant changed. The target writes the changed copy under ``build/protocol`` and checks that the substitution took place, so a variant never drifts from the model. To look at a counterexample, read the log of the run. A trace without symmetry reduction and with the shortest path comes from ``rumur --threads 1 --symmetry-reduction off``.
 
@@ -27,6 +27,8 @@ Model size
 ----------
 
 Both models run at the smallest size at which requests collide: one endpoint with two pages that share a cache set and a 2 MiB region, two ways, two miss contexts and two pending entries. Every invalidation by endpoint or by page targets endpoint 0 and page 0, which loses no case because the endpoints and pages are interchangeable in the models. Fields that a state does not use are undefined, so that equal states merge.
+
+The fill and answer sources of the pipeline model keep their last-granted context or entry only while one of their contexts or entries waits for the P0 slot. A context waits while it is Done with its fill not yet issued, and an entry waits while its context is Done and its request has left P2. When none waits, the number is undefined, so that states which differ only in it merge. When two or more wait again while it is undefined, the ``choose`` rule sets it to each possible value in turn before the next cycle. The model therefore leaves out which context or entry the block granted last while none of them waits. This loses no case, because every value is tried at the first point where it decides an order, and while any context or entry waits the order is exactly the block's. The model can take an order that the block would not take after the same history, so a failure seen only in such an order would have to be checked against the RTL. None has been seen.
 
 Invalidate all (added in release 1.2) differs from an invalidation by endpoint only when a second endpoint holds translations. The message model's ``messages_endpoints`` run therefore has two endpoints with one page each, in which endpoint 1 is covered by invalidate all and by no other kind. With two endpoints and two pages each, the run had explored more than 100 million states after 400 s without ending, and it would grow further, so the run keeps one page an endpoint.
 
@@ -135,7 +137,7 @@ Pipeline model
 
 One rule is one ``core_clk`` cycle. It reads the registers as they stand at the start of the cycle and writes them at the edge, stage by stage: the response handshake, P3 into the output buffer, P2, P1, the P0 grant, the walk result, Closing and free, stale marking and the invalidation sequence. A second rule presents a request on the request port before a cycle.
 
-The model holds the P1 to P3 registers, the output buffer with its reservations counted from P0, the intake queue that keeps a request until P1 accepts it, the two ways with their valid bits and macro words, the contexts with their states (Free, Open, Walking, Done and Closing with its two cycles) and stale marks, the pending entries with their checked flag and fault code, the descriptor and the walk cache. The P0 grant alternates between lookups and the other sources and rotates among fill, answer and invalidation step. The fill and answer sources take their contexts and entries in turn, from the one after the last granted, which adds the two last-granted numbers to the state. P0 compares the page with every context and with the request in P1, and P1 compares the endpoint with every context and with the request in P2. A lookup in P1 that can neither merge nor allocate is cancelled with the lookup in P0, and both are issued again in order. P2 releases a context or a pending entry when the descriptor is invalid. Answers take their own P0 slot and read their context in P3. Nothing else stalls, replays or bypasses.
+The model holds the P1 to P3 registers, the output buffer with its reservations counted from P0, the intake queue that keeps a request until P1 accepts it, the two ways with their valid bits and macro words, the contexts with their states (Free, Open, Walking, Done and Closing with its two cycles) and stale marks, the pending entries with their checked flag and fault code, the descriptor and the walk cache. The P0 grant alternates between lookups and the other sources and rotates among fill, answer and invalidation step. The fill and answer sources take their contexts and entries in turn, from the one after the last granted. P0 compares the page with every context and with the request in P1, and P1 compares the endpoint with every context and with the request in P2. A lookup in P1 that can neither merge nor allocate is cancelled with the lookup in P0, and both are issued again in order. P2 releases a context or a pending entry when the descriptor is invalid. Answers take their own P0 slot and read their context in P3. Nothing else stalls, replays or bypasses.
 
 The environment chooses, in each cycle, whether a request arrives and with which page, whether ``rsp_ready`` is 1, whether one walk returns and whether it returns a leaf or a fault, whether an invalidation starts and of which kind, and when the walk-cache clear ends. The kinds are invalidation by endpoint, invalidation by page, a descriptor write with a new table base and a descriptor write that makes the endpoint invalid. For an invalidation command, the tables in memory change at the start.
 
@@ -173,12 +175,12 @@ Properties
      - Checked at the response port.
      - Checked at the response port, with the access-key fault where the request failed its key.
 
-The deadlock checks are weaker than "every request is answered under fair ``rsp_ready``". The liveness check asks only that some continuation answers every request. The counter is reset by any response, so it would not see one request starve while others are answered. The longest wait was found by running the default configuration with ``STALL_LIMIT`` at 11, which failed with that error, and at 12, which passed (the model with fills and answers taken in turn).
+The deadlock checks are weaker than "every request is answered under fair ``rsp_ready``". The liveness check asks only that some continuation answers every request. The counter is reset by any response, so it would not see one request starve while others are answered. The longest wait was found by running the default configuration with ``STALL_LIMIT`` at 11, which failed with that error, and at 12, which passed.
 
 Results
 -------
 
-The last runs of ``make model`` and ``make model-faults`` gave the figures below, on 4 threads beside a flow run of 8 threads on 15 cores.
+The last runs of ``make model`` and ``make model-faults`` gave the figures below on 15 cores. ``make model`` ran beside two other model runs of 4 threads, and ``make model-faults`` ran alone. The longest broken variant, ``messages_wait_in_p1_liveness``, took 87 s.
 
 .. list-table::
    :header-rows: 1
@@ -189,24 +191,24 @@ The last runs of ``make model`` and ``make model-faults`` gave the figures below
      - Time
      - Result
    * - ``pipeline`` (default)
-     - 15,563,547
-     - 55,338,410
-     - 312 s
+     - 8,639,832
+     - 29,573,596
+     - 174 s
      - no error
    * - ``pipeline_keys``
-     - 791,283
-     - 1,732,519
-     - 12 s
+     - 558,526
+     - 1,197,718
+     - 7 s
      - no error
    * - ``messages``
      - 4,956,273
      - 16,878,487
-     - 131 s
+     - 94 s
      - no error, liveness proved
    * - ``messages_endpoints``
      - 6,819,883
      - 22,666,646
-     - 176 s
+     - 117 s
      - no error, liveness proved
 
 Each broken variant fails with the error that its property gives.

@@ -164,6 +164,7 @@ type
     rotation : 0..2;
     fill_last : ContextId;
     answer_last : EntryId;
+    choice_open : boolean;
     stall : 0..STALL_LIMIT;
   end;
 
@@ -237,18 +238,72 @@ begin
   return s.intake_count > issued() & reservations() < OUTPUT_ENTRIES;
 end;
 
--- Take contexts and entries in turn, from the one after the last granted
+-- Take contexts and entries in turn, from the one after the last granted.
+-- The last-granted number is kept only while a context or entry waits for
+-- the slot. Once none waits it is undefined. When two or more wait again
+-- while it is undefined, the "choose" rule sets it to any context or entry
+-- before the next cycle. While it is undefined at most one waits, and that
+-- one is the candidate whatever the number.
+
+-- A context whose fill waits for the slot
+function fill_waiting(c : ContextId) : boolean;
+begin
+  return s.context[c].state = DONE & !s.context[c].filled & s.context[c].ok
+         & (!s.context[c].stale | FAULT = STALE_CONTEXT_FILLS);
+end;
+
+-- An entry whose answer waits for the slot, apart from the output buffer.
+-- Answer an entry only after its request has left P2. The P2 check writes
+-- the fault code and may release the request, which removes the entry.
+function answer_waiting(i : EntryId) : boolean;
+begin
+  if !s.entry[i].valid then
+    return false;
+  end;
+  return s.context[s.entry[i].context].state = DONE
+         & (s.entry[i].checked | FAULT = ANSWER_BEFORE_CHECK);
+end;
+
+function fills_waiting() : Count;
+var
+  count : Count;
+begin
+  count := 0;
+  for c : ContextId do
+    if fill_waiting(c) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function answers_waiting() : Count;
+var
+  count : Count;
+begin
+  count := 0;
+  for i : EntryId do
+    if answer_waiting(i) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 function fill_candidate() : 0..CONTEXTS;
 var
+  last : ContextId;
   c : ContextId;
 begin
+  if isundefined(s.fill_last) then
+    last := CONTEXTS - 1;
+  else
+    last := s.fill_last;
+  end;
   for offset : 1..CONTEXTS do
-    c := (s.fill_last + offset) % CONTEXTS;
-    if s.context[c].state = DONE then
-      if !s.context[c].filled & s.context[c].ok
-         & (!s.context[c].stale | FAULT = STALE_CONTEXT_FILLS) then
-        return c;
-      end;
+    c := (last + offset) % CONTEXTS;
+    if fill_waiting(c) then
+      return c;
     end;
   end;
   return CONTEXTS;
@@ -256,20 +311,21 @@ end;
 
 function answer_candidate() : 0..PENDING_ENTRIES;
 var
+  last : EntryId;
   i : EntryId;
 begin
   if reservations() >= OUTPUT_ENTRIES then
     return PENDING_ENTRIES;
   end;
-  -- Answer an entry only after its request has left P2. The P2 check writes
-  -- the fault code and may release the request, which removes the entry.
+  if isundefined(s.answer_last) then
+    last := PENDING_ENTRIES - 1;
+  else
+    last := s.answer_last;
+  end;
   for offset : 1..PENDING_ENTRIES do
-    i := (s.answer_last + offset) % PENDING_ENTRIES;
-    if s.entry[i].valid then
-      if s.context[s.entry[i].context].state = DONE
-         & (s.entry[i].checked | FAULT = ANSWER_BEFORE_CHECK) then
-        return i;
-      end;
+    i := (last + offset) % PENDING_ENTRIES;
+    if answer_waiting(i) then
+      return i;
     end;
   end;
   return PENDING_ENTRIES;
@@ -329,6 +385,20 @@ begin
     end;
   end;
   return NO_SOURCE;
+end;
+
+-- A source that has forgotten its last-granted number while two or more of
+-- its contexts or entries wait. The cycle rule keeps the result in
+-- choice_open, a function of the other fields that adds no state, so that
+-- the guards read one bit.
+function fill_choice_open() : boolean;
+begin
+  return isundefined(s.fill_last) & fills_waiting() >= 2;
+end;
+
+function answer_choice_open() : boolean;
+begin
+  return isundefined(s.answer_last) & answers_waiting() >= 2;
 end;
 
 function lowest_invalid_way() : 0..WAYS;
@@ -555,8 +625,9 @@ startstate "reset"
   end;
   s.lookup_refused := false;
   s.rotation := 0;
-  s.fill_last := CONTEXTS - 1;
-  s.answer_last := PENDING_ENTRIES - 1;
+  undefine s.fill_last;
+  undefine s.answer_last;
+  s.choice_open := false;
   s.stall := 0;
 end;
 
@@ -564,8 +635,8 @@ end;
 
 ruleset id : RequestId; endpoint : Endpoint; page : Page; fault : boolean do
   rule "request"
-    !s.port.valid & !s.request[id].accepted & s.intake_count < INTAKE_DEPTH
-    & (fault -> KEY_FAULTS)
+    !s.choice_open & !s.port.valid & !s.request[id].accepted
+    & s.intake_count < INTAKE_DEPTH & (fault -> KEY_FAULTS)
   ==>
     s.port.valid := true;
     s.port.id := id;
@@ -583,7 +654,8 @@ end;
 
 ruleset respond : boolean; walk : 0..2*CONTEXTS; invalidation : 0..5 do
   rule "cycle"
-    (respond -> s.output_count > 0)
+    !s.choice_open
+    & (respond -> s.output_count > 0)
     & (walk > 0 -> s.context[(walk - 1) % CONTEXTS].state = WALKING)
     & (invalidation >= 1 & invalidation <= 4 -> s.phase = IDLE & INVALIDATIONS)
     & (invalidation = 5 -> s.walk_cache_clear_pending)
@@ -1155,6 +1227,15 @@ ruleset respond : boolean; walk : 0..2*CONTEXTS; invalidation : 0..5 do
       s.rotation := 0;
     end;
 
+    -- Forget a last-granted number that no waiting context or entry needs
+    if fills_waiting() = 0 then
+      undefine s.fill_last;
+    end;
+    if answers_waiting() = 0 then
+      undefine s.answer_last;
+    end;
+    s.choice_open := fill_choice_open() | answer_choice_open();
+
     -- Count the cycles without a response in which neither rsp_ready nor a
     -- walk holds the block up
     waiting_on_environment := (old.output_count > 0 & !respond)
@@ -1167,6 +1248,27 @@ ruleset respond : boolean; walk : 0..2*CONTEXTS; invalidation : 0..5 do
       end;
       s.stall := old.stall + 1;
     end;
+  end;
+end;
+
+-- Choose a forgotten last-granted number
+-- A source may have granted any of its contexts or entries last, so each
+-- choice is one rule. A source whose number is kept takes choice 0 only.
+
+ruleset fill_choice : ContextId; answer_choice : EntryId do
+  rule "choose"
+    s.choice_open
+    & (fill_choice = 0 | fill_choice_open())
+    & (answer_choice = 0 | answer_choice_open())
+  ==>
+  begin
+    if fill_choice_open() then
+      s.fill_last := fill_choice;
+    end;
+    if answer_choice_open() then
+      s.answer_last := answer_choice;
+    end;
+    s.choice_open := false;
   end;
 end;
 

@@ -3,7 +3,7 @@
 MODEL_SOURCE := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD := build/protocol
 MODEL_THREADS := 4
-MODEL_TIME_LIMIT := 600
+MODEL_TIME_LIMIT := 300
 RUMUR ?= rumur
 MODEL_CC ?= gcc
 
