@@ -95,7 +95,7 @@ Runs
      - Hits at full rate with a miss every tenth request, each with two more requests that merge. Each request must be answered within 500 cycles of ``rsp_ready``. Then, after a core reset, one request per cycle to a page whose walk faults, and to a readable page while its endpoint is invalidated, with every answer and the end of INV_BUSY bounded (see Answer bound).
      - R5
    * - ``invalidate``
-     - Invalidations by page and by endpoint with ``rsp_ready`` low and older hits waiting, refused second commands, invalidations that must end within 1,500 cycles while hits go on at full rate, INV_BUSY at once after an endpoint invalidation, tables repointed during walks and a descriptor rebased during walks. Then the answers of a stale context held at the response port (see Directed timing cases), and 30 page invalidations of pages whose walk has just started, among back-to-back misses of the same endpoint, where every other missed page must be walked once. Last, invalidations in mixed traffic.
+     - Invalidations by page and by endpoint with ``rsp_ready`` low and older hits waiting, refused second commands, invalidations that must end within 1,500 cycles while hits go on at full rate, INV_BUSY at once after an endpoint invalidation, tables repointed during walks and a descriptor rebased during walks. Then the answers of a stale context held at the response port (see Directed timing cases), and 30 page invalidations of pages whose walk has just started, among back-to-back misses of the same endpoint, where every other missed page must be walked once. Then invalidations in mixed traffic. Then eight page invalidations while the intake word at the issue point has address bit 56 set, since an invalidation step takes its page from INV_PAGE but the P1 address register still loads the high byte of that word. In four rounds the eight intake entries all hold words of such requests, already answered, and in four rounds such requests wait at the issue point, one per cycle, while the steps run. The page was a hit before, and after INV_BUSY has read 0 it must carry its new real page.
      - R6, S2, R9
    * - ``resets``
      - Both resets at minimum length from the start, each reset alone and both together in mid-traffic, the first request and register access right after each reset, core-domain registers while the core is in reset, and a core reset and a cfg reset in each cycle around a register transfer. After a core reset every set is looked up once with endpoint 0. Last, a reset in test mode clocked by ``scan_clk`` alone (see Test mode).
@@ -387,6 +387,7 @@ Each new check was seen to fail once on a changed copy of the RTL or of the test
 * stale answers (S2), with the drain ignoring the output buffer: INV_BUSY read 0 while the answers waited,
 * output buffer fill (S5), with an intake queue of 7: 15 hits were taken,
 * answer bound, on the RTL of commit ad7a714 (see Answer bound),
+* page invalidation behind requests with address bit 56 set, with the P1 page compare of the ways widened to address bit 56 (``p1_addr[56:20]`` on line 354 of ``iommu_lookup.sv``): in each of the eight rounds the invalidated page was answered with its old real page, with seeds 7, 27 and 37, and the design passes with all three,
 * the sweep ends of the refused merge, with the sweep narrowed to 3 and 2 cycles before the handshake, and the distance coverage of the rebase case, through an error in an earlier version of the testbench.
 
 The four-state check passes on the RTL of release 2.0 as it did on that of release 1.1: 1,428 cycles, 26 responses and 11 reads, with every output known after its reset.

@@ -2617,6 +2617,57 @@ module iommu_tb;
     end
   endtask
 
+  // A request whose address has a high byte with bit 0 set: it never looks up the cache, but its word stays in
+  // the intake queue
+  function automatic request_t high_request(input int k, input logic [43:0] page);
+    request_t request = page_request(k, page, 12'(8 * random_below(512)), 12'd8, chance(50));
+    request.addr[63:56] = 8'h01 | 8'(2 * random_below(128));
+    return request;
+  endfunction
+
+  task automatic high_stream(input int k, input logic [43:0] page);
+    while (stream_running) begin
+      while (send_queue.size() >= 2)
+        step();
+      send(high_request(k, page));
+    end
+  endtask
+
+  // A page invalidation while the word at the intake issue point has address bit 56 set. In the idle round
+  // every one of the eight intake entries holds such a word when the steps run. In the busy round such
+  // requests wait at the issue point, one per cycle, while the steps run. The cached page must be cleared,
+  // so that the next request walks and gets the new real page.
+  task automatic invalidate_behind_high_requests(input int k, input bit busy);
+    logic [43:0] page = pick_page(hit_pages[k]);
+    send(page_request(k, page, 12'h0, 12'd8, 0));
+    drain(4000);
+    send(page_request(k, page, 12'h40, 12'd8, 0), 0, -1, 1);
+    drain(4000);
+    if (!busy) begin
+      for (int index = 0; index < 8; index++)
+        send(high_request(k, page));
+      drain(4000);
+      remap_page(k, page, 0);
+      wait_not_busy(3000);
+    end
+    else begin
+      stream_running = 1;
+      fork
+        high_stream(k, page);
+        begin
+          step_cycles(20);
+          remap_page(k, page, 0);
+          wait_not_busy(3000);
+          step_cycles(20);
+          stream_running = 0;
+        end
+      join
+      drain(4000);
+    end
+    send(page_request(k, page, 12'h80, 12'd8, 0));
+    drain(4000);
+  endtask
+
   // 7. Invalidations against responses, walks and merges
   task automatic test_invalidate();
     logic [43:0] page;
@@ -2759,6 +2810,11 @@ module iommu_tb;
       end
     join
     drain(8000);
+
+    progress("page invalidations behind requests with address bit 56 set");
+    rsp_ready_percent = 100;
+    for (int round = 0; round < 8; round++)
+      invalidate_behind_high_requests(1 + round % 4, round >= 4);
 
     invalidate_all_cases();
   endtask
