@@ -290,7 +290,7 @@ The kit's models of the clock-gate and multiplexer cells read their inputs throu
 Results
 -------
 
-The runs below are from sign-off's bench check (``make signoff-function``) on the RTL of commit dd10083 (``MISS_CONTEXTS`` 16), each a single Verilator run, with the CPU time that Verilator reports. A flow run of 8 threads shared the machine. All twelve together took 28.4 s of CPU time, against sign-off's 40 s, and the ``tables`` run with its 117 descriptor writes takes more than a quarter.
+The runs below are from sign-off's bench check (``make signoff-function``) on the testbench of commit ee9be1c and the RTL of release 2.1 (``MISS_CONTEXTS`` 16), each a single Verilator run, with the CPU time that Verilator reports. Nothing else ran on the machine. All twelve together took 18.4 s of CPU time, against sign-off's 40 s, and the ``tables`` run with its 117 descriptor writes takes more than a fifth.
 
 .. list-table::
    :header-rows: 1
@@ -302,55 +302,55 @@ The runs below are from sign-off's bench check (``make signoff-function``) on th
    * - ``workload``
      - pass
      - 23,573
-     - 1.7
+     - 1.5
    * - ``streams``
      - pass
      - 13,746
-     - 1.1
+     - 0.7
    * - ``keys``
      - pass
      - 12,188
-     - 0.9
+     - 0.6
    * - ``overload``
      - pass
      - 24,398
-     - 1.8
+     - 1.3
    * - ``tables``
      - pass
      - 110,614
-     - 8.0
+     - 4.0
    * - ``answers``
      - pass
      - 27,540
-     - 2.4
+     - 1.1
    * - ``invalidate``
      - pass
-     - 52,292
-     - 4.7
+     - 54,780
+     - 3.2
    * - ``resets``
      - pass
      - 39,795
-     - 2.4
+     - 2.2
    * - ``backpressure``
      - pass
      - 16,451
-     - 1.3
+     - 0.7
    * - ``faults``
      - pass
      - 17,906
-     - 1.2
+     - 1.0
    * - ``mixed``
      - pass
      - 15,312
-     - 1.0
+     - 0.9
    * - ``caches``
      - pass
      - 21,683
-     - 1.8
+     - 1.2
 
 The ``workload`` run gives ``hits_per_kcycle`` 1000 and ``hit_latency_cycles`` 5. Every run also passes with two other seeds, made by putting 2 or 3 in front of its seed (``+seed=21`` and ``+seed=31`` for ``workload``).
 
-Sign-off's function checks (design, bench, coverage and mutants, with the default mutant draw) were run on the twelve runs with the RTL of commit dd10083, which the table gives.
+Sign-off's function checks (design, bench, coverage and mutants, with the default mutant draw) were run on the twelve runs in the same run, which the table gives.
 
 .. list-table::
    :header-rows: 1
@@ -371,10 +371,10 @@ Sign-off's function checks (design, bench, coverage and mutants, with the defaul
      - 20 of 20 caught
      - 14 of 20
    * - Run time of all runs
-     - 28.4 s
+     - 18.4 s
      - 40 s
 
-The design description must give ``scan_clk`` a ``period_ns`` of 10.0, because the ``resets`` run applies 10 ns to it. In the run above it still had none, and the bench check failed on that item alone. With 10.0 in a copy of the design description, all 17 items of the bench check passed. The five uncovered branches are three default arms of case statements and the waiting arms of the invalidation and context state machines.
+The design description gives ``scan_clk`` a ``period_ns`` of 10.0, because the ``resets`` run applies 10 ns to it, and all 17 items of the bench check passed. The six uncovered branches are three default arms of case statements (``iommu_cfg_port.sv`` line 199, ``iommu_inval.sv`` line 172, ``iommu_miss.sv`` line 163), the waiting arm of the invalidation state machine's MARK_STEP state (``iommu_inval.sv`` line 147), the arm in which an open miss context waits for its walk to start (``iommu_miss.sv`` line 143), and a merge into a context in its first closing cycle, which returns it to Done (``iommu_miss.sv`` line 158).
 
 The test-mode step catches the mutant that holds the select of the core clock multiplexer at 0. The walk rotation step catches an arbiter that serves the lowest context first, but not sign-off's mutant in the same arbiter, which is explained below.
 
